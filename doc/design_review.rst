@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the
+plan. Each finding below has a failing case, worked through by hand, and names the test or
+run that covers it. Row R11 was found while deriving the ring's column lags, and rows R12 to
+R14 come from a second review of the plan. Bench runs are named by their plusargs
+(``+test=...``) and are listed in ``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 10 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After pixel (639, 99) the window holds columns 635 to 643 and the band 572 to 643 of
+       the old rows. Pixel (0, 100) needs columns -4 to 4. Shifting one column per pixel
+       costs four slots per row (4.025 cycles per pixel), and shifting without a clear
+       corrupts scores for x < 67.
+     - misses throughput
+     - Window and band are cleared and load columns 0 to 4 at once at the first pixel of a
+       row. Word 0 of the next rows is read during the last four pixels. The extractor judges
+       column 639 in the next row's first slot, so it loses no slot either.
+     - ``workload`` (``cycles_per_pixel`` at most 4.0), ``directed`` (dots in columns 0 to
+       4, pixels x < 67)
+   * - R2
+     - Two 5x5 plateaus joined by a one-pixel bridge give two dots under any 3x3 rule.
+     - minor
+     - The specification states the tie rule and only what it guarantees: one center on a
+       rectangular plateau.
+     - ``directed`` (rectangular and bridged plateaus against the model)
+   * - R3
+     - A once-per-pixel register whose gate opens only at phase 3 keeps stale or unknown
+       contents through a reset that holds the phase at 0.
+     - RTL respin
+     - Each unit's reset copy is ORed into every clock-gate enable of the unit. The minimum
+       reset length is derived from it.
+     - ``reset`` (minimum length from a random state, mid-frame), four-state reset simulation
+   * - R4
+     - ``rst_n`` falls mid-row and ``s_axis_tready`` is cleared only at the fourth edge, so a
+       word is accepted by logic already in reset.
+     - RTL respin
+     - The ``s_axis_tready`` flop takes its reset from the pipeline reset, one cycle ahead
+       of the units. At most three words after the fall of ``rst_n`` are discarded.
+     - ``reset`` (no transfer from the fourth edge on)
+   * - R5
+     - ``bist_en`` rises mid-frame and catches a functional access in the cycle before or
+       after ``A_BIST_EN`` changes, and shift toggles ``A_BIST_EN`` with random enables.
+     - RTL respin
+     - ``bist_en`` is registered twice, the pipeline is held in reset during BIST, every
+       enable is held at 0 around a change, ``test_mode`` holds ``A_BIST_EN`` and the
+       enables at 0, and leaving BIST needs a reference reload.
+     - ``bist`` with the access assertion in both SRAM wrappers
+   * - R6
+     - With two words in the output buffer and ready low, every BIST read returns the
+       previous word, because the stall closes the read-data register's clock gate.
+     - RTL respin
+     - The six read-data registers have no reset and load on every cycle during BIST.
+     - ``bist`` (all six macros, all 64 bits, ready held low)
+   * - R7
+     - With frames counted to 400, the second of two back-to-back 12-row frames never
+       completes, and a dropped row header shifts every later frame.
+     - RTL respin
+     - Row headers carry first-row and last-row flags, stages take frame ends from them, and
+       short rows are padded.
+     - ``workload``, ``stall``, ``packets``
+   * - R8
+     - A 60 um channel behind REF 0 opens only to the east. About 290 nets against about 190
+       usable Metal3 and Metal5 tracks is 150% demand.
+     - blocks the target
+     - Channels about 150 um high, and whole-word reference writes with the bit mask tied
+       high.
+     - Global route overflow of the first routed run, and the floorplan check in CI
+   * - R9
+     - 16 lanes and the band are about 0.38 mm2 in a 0.69 mm2 region, 55% before the tree
+       and repair.
+     - floorplan respin
+     - The lane region runs east to about x = 2,000 um south of the keep-out.
+     - Placement density map of the trial run in ``runs/``
+   * - R10
+     - Driven by a port register, the macros' ``A_BIST_CLK`` pins have no clock and CI fails
+       on unconstrained endpoints.
+     - minor
+     - ``A_BIST_CLK`` is on the clock tree with ``A_CLK``.
+     - ``signoff run --early`` and the placed check in CI
+   * - R11
+     - With a ring of ten slots, rows ``g - 2`` and ``g - 10`` share each memory word with
+       the newest row ``g``. The back must read the word after the last mark of row
+       ``g - 2`` and before row ``g`` replaces row ``g - 10``, and one write does both.
+     - RTL respin
+     - Eleven row slots of five columns (128 words). The ring handshake keeps the front
+       between six and seven rows ahead.
+     - ``workload``, ``stall`` and the lag assertions in the window buffer
+   * - R12
+     - ``rst_n`` pulses at word 300 of row 200 while the aligner keeps sending. The next
+       accepted word is a pixel, which can decode as a reference load or a register write,
+       and the next row header has no first-row flag while the row counter is at 0.
+     - RTL respin
+     - After reset the input discards words through the first ``s_axis_tlast``, then rows
+       until a first-row flag. A source that starts from reset sends a one-word packet
+       first.
+     - ``reset`` (reset mid-row with the source continuing)
+   * - R13
+     - A register write raising ``MIN_DOTS`` after a frame's last row changes the last six
+       rows of that frame, which are still draining, from a point that depends on stalls.
+       A reference load there meets the draining reads.
+     - RTL respin
+     - Settings are captured at the first-row header and each stage switches at its own
+       first pixel of the frame. A reference load waits at the input until the previous
+       frame's last depth word is issued, and is discarded while a frame is open.
+     - ``settings``
+   * - R14
+     - ``bist_en`` rises while the aligner sends. ``s_axis_tready`` takes its reset only from
+       the synchronizer, so every word is accepted and lost. Control flops behind gates
+       that open only at a later phase keep their state through BIST.
+     - RTL respin
+     - Both ``bist_en`` stages are ORed into the pipeline reset, which feeds the
+       ``s_axis_tready`` flop and every unit's reset copy. The BIST registers and stages are
+       reset only by ``rst_n``.
+     - ``bist`` (``s_axis_tready`` low throughout, frame after BIST against the model)
+
+The review left these estimates unchanged, to be replaced by measured figures: the stall
+throughput with a two-entry output buffer (about 73% against the bar of 70%), the outline
+(about 2,321 x 1,547 um), about 28,500 cells at 16 lanes, and static drop well under 3%.

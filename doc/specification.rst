@@ -1,0 +1,324 @@
+Etamine-SLD specification
+=========================
+
+Etamine-SLD decodes depth from a structured-light camera. Each frame arrives as rows of 640
+pairs of 10-bit pixels, one taken with the dot emitter on and one with it off. We extract the
+projected dots, match a 9x9 window of the dot map against a stored reference pattern over 64
+disparities, and send one 16-bit depth word per pixel. The block is a flat hard macro in IHP
+SG13G2 with one clock at 103 MHz (9.71 ns), about 31,000 cells and six SRAM macros.
+
+What the ports show is specified in ``interface.rst``. This document describes how the block
+produces it: the units, the memory layouts, the frame and row handling, the stall, clocking,
+reset, scan, BIST, the floorplan and the timing budgets.
+
+Rate and lanes
+--------------
+
+With ``LANES`` correlation lanes a pixel takes ``P = 64 / LANES`` cycles, which we call a
+slot. ``LANES`` is a parameter of the top, 8 or 16. We build with 16, so a slot is 4 cycles
+and the block decodes 25.75 Mpixel/s, 100.6 frames/s at 640x400. The choice is recorded in
+the run records with the cell counts that decided it.
+
+Every unit keeps its own copy of the phase counter. Each copy is cleared by the unit's reset
+and counts from 0 to ``P - 1`` on every cycle without stall, so the copies never differ.
+Slots start at phase 0.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Unit
+     - Module
+     - Function
+   * - Input
+     - ``sld_input``
+     - Two-entry skid buffer, packet parser, register access, reference writes, row padding
+   * - Dot extractor
+     - ``sld_dot``
+     - Difference, 3x3 local maximum, centroid, dot marks, difference memory
+   * - Window buffer
+     - ``sld_window``
+     - Dot-map ring in SRAM, ring handshake, 9x9 query window and its count
+   * - Reference store
+     - ``sld_reference``
+     - Four reference memories, row prefetch, 9-row band, column select for each phase
+   * - Correlation lane
+     - ``sld_lane``
+     - One disparity per cycle: AND-popcount, reference count, weight and product
+   * - Peak and subpixel
+     - ``sld_peak``
+     - Best score, neighbours, offset, confidence, valid, depth word
+   * - Output
+     - ``sld_output``
+     - Two-entry output buffer, read responses, the stall
+   * - Registers
+     - ``sld_registers``
+     - Configuration, status, frame settings, read data
+   * - BIST access
+     - ``sld_bist``
+     - BIST port registers, ``bist_en`` stages, memory guard, ``bist_dout``
+
+The wrappers ``sld_clock_gate``, ``sld_reset_sync``, ``sld_sram_1024x64`` and
+``sld_sram_256x64`` hold the kit cells and macros.
+
+Pipeline
+--------
+
+The pipeline has a front and a back. The front is the input and the dot extractor, which
+take one pixel per slot and write dot marks into the dot-map ring. The back is the window
+buffer's read side, the reference store, the lanes and the peak, which produce one depth word
+per slot. Front and back advance in the same slots but decide separately whether a slot
+carries a pixel. The front waits for input pixels and for room in the ring. The back waits
+until the dot-map rows that its window needs are final.
+
+Dot extractor
+~~~~~~~~~~~~~
+
+While row ``y`` of the frame arrives, the extractor evaluates centers in row ``y - 1``. The
+3x3 register window holds columns ``x - 2`` to ``x`` of rows ``y - 2`` to ``y``, so in the
+slot of pixel ``x`` it judges the center at column ``x - 1``. The center at column 639 needs
+the zero column 640 and is judged in the first slot of the next row, where the incoming
+column is held aside for one slot. At the second slot the window is cleared and loaded with
+columns 0 and 1 at once. No slot is lost at a row boundary.
+
+The difference memory (``u_dot.u_diff_mem``, 256x64) keeps rows ``y - 2`` and ``y - 1``. A
+word holds three columns of both rows, 10 bits each, so a row takes 214 words. Word ``w`` is
+read into the window ahead of column ``3w`` and is written with the three new differences of
+row ``y`` once column ``3w + 2`` has arrived, into the half that held row ``y - 2``. The half
+that a row uses alternates from row to row and is written with the bit mask.
+
+A center's mark is computed as in ``interface.rst`` and sent to the window buffer as a
+column, a row (``y - 2``, ``y - 1`` or ``y``) and a valid bit. The extractor drops marks that
+fall outside the frame.
+
+Frame ends
+~~~~~~~~~~
+
+Row ``H - 1`` of a frame is judged while the next row arrives, with the row below it read
+as zero. When the next frame's row 0 follows at once, the extractor judges the old frame's
+last row in those same slots, with the new row as its zero row, and no slot is lost. When no
+pixel is waiting at the first slot after a frame's last row, the extractor runs a drain row
+of 641 slots without input, so the last rows of a frame leave the pipeline without further
+input.
+
+A frame is closed by its last-row flag, by row 399, or by the first row of the next frame.
+In each case the extractor treats the last received row as row ``H - 1``.
+
+Window buffer
+~~~~~~~~~~~~~
+
+The dot-map memory (``u_window.u_map_mem``, 256x64) is a ring of eleven row slots. A word
+holds five columns of all eleven slots (55 bits), so a row takes 128 words, and marks are
+written with the bit mask, never by read-modify-write.
+
+While the front is in row ``g``, centers of row ``g - 1`` mark rows ``g - 2`` to ``g``. Marks
+for row ``g`` are collected for each word and written as a whole five-bit group, which
+clears the bits of row ``g - 11`` that held that slot. Marks for rows ``g - 2`` and
+``g - 1`` set single bits. The back reads rows ``g - 10`` to ``g - 2`` for the window of row
+``g - 6``.
+
+A ring of ten slots, as first planned, cannot work. Rows ``g - 2`` and ``g - 10`` would share
+a memory word with the newest row ``g``. The back must read a word after the last mark of
+row ``g - 2`` reaches it, and before row ``g`` overwrites row ``g - 10`` in it, and both
+happen in the same write. The eleventh slot separates them.
+
+The ring handshake keeps the front ahead of the back by at least six rows and a few
+columns, so that every word the back reads is final, and by at most seven rows, so that the
+front never writes a slot that the back still reads. The exact column lags are set in the
+RTL and checked by assertions in the window buffer. At a frame end the back needs only the
+front's drain of that frame, so it finishes the frame while the front is already in the
+next one. The front starts a new frame only after the back has started the previous one,
+which costs time only for frames of fewer than eight rows.
+
+The 9x9 query window shifts one column per slot, taking column ``x + 4`` from a staged word.
+Its dot count is updated with it. At the first pixel of a row the window is cleared and
+columns 0 to 4 are loaded at once from word 0, and the count is taken from them, so a row
+starts without a gap. The window and count go to the lanes through one register copy for
+each group of four lanes. The copies are kept apart in synthesis so that each can be placed
+next to its group.
+
+Reference store
+~~~~~~~~~~~~~~~
+
+Four 1024x64 memories (``u_reference.u_ref_mem_0`` to ``_3``) hold the 640x400 pattern.
+Row ``r`` lies in memory ``r mod 4`` at word ``(r div 4) * 10 + c div 64`` for column ``c``.
+Loads always write whole words, with the bit mask tied high.
+
+Nine prefetch registers hold the current 64-column word of rows ``y - 4`` to ``y + 4``, and
+nine more hold the next word, read during the previous 64 pixels. A band of 9 rows by 72
+columns (``x - 67`` to ``x + 4``) shifts one column per slot and takes column ``x + 4`` from
+the prefetch registers. Like the query window, the band is cleared and loaded with columns
+0 to 4 at the first pixel of a row. Word 0 of the next row's nine rows is read during the
+last four pixels of a row, which need no new columns. Rows outside 0 to 399 read as zero.
+
+Each memory's read data is registered at its pins, and the memories are read nine times per
+64 pixels, at most three times in a slot.
+
+In each phase ``p`` a select register picks band columns ``LANES * p`` to
+``LANES * p + LANES + 7`` for the lanes. Lane ``k`` scores disparity ``d = LANES * p + k``
+from columns ``k`` to ``k + 8`` of the selection.
+
+Correlation lanes
+~~~~~~~~~~~~~~~~~
+
+A lane computes ``popcount(Q AND R)`` and ``n = popcount(R)`` in its first stage, the weight
+``W(n)`` from a table of 82 entries in its second, and the 14-bit product in its third. An
+81-bit popcount alone is about ten adder levels, so the three steps are separate stages.
+
+Peak and subpixel
+~~~~~~~~~~~~~~~~~
+
+The peak unit takes ``LANES`` scores per cycle. It keeps the best score so far with its
+disparity, the score before it and, where the best was the last of its group, a flag to take
+the score after it from the next group. Ties keep the lower disparity. After the last group
+it computes the offset by comparing ``|4 (sR - sL)|`` with one to four times the
+denominator, so no divider is needed. It then forms the depth word, marks the first word of
+a frame and the last word of a row, and issues it to the output buffer.
+
+Output
+~~~~~~
+
+The output buffer holds two words. Depth words enter it from the peak unit and read
+responses from the registers, between rows. The buffer's count is the only state that sees
+``m_axis_tready``.
+
+Frame settings
+~~~~~~~~~~~~~~
+
+The registers copy ``DOT_THRESHOLD``, ``MIN_DOTS`` and ``CONF_SHIFT`` into a frame set when
+the input accepts a first-row header. The dot extractor takes the frame set at the first
+pixel of its frame, and the peak unit takes ``MIN_DOTS`` and ``CONF_SHIFT`` from the dot
+extractor at the first pixel of the same frame. Because the front starts a frame only after
+the back has started the previous one, each frame is judged with the settings of its own
+header.
+
+Stall
+-----
+
+The stall is a function of the output buffer's count alone, asserted when the buffer holds
+two words. It freezes every pipeline register through its clock gate, every SRAM enable and
+every phase counter in the next cycle. The output buffer and ``s_axis_tready`` run on
+through a stall. Clock gating carries the freeze, so no register has an enable multiplexer
+for it.
+
+This is a single-cycle path from the east edge to every clock-gate enable on the die. Its
+budget is in the timing section.
+
+Clocks, reset and scan
+----------------------
+
+There is one clock, ``clk``. Every register group of every unit has its own clock gate
+(``sld_clock_gate`` around ``sg13g2_slgcp_1``), whose test enable is ``scan_en``. A gate
+opens on stall-free cycles in which its group loads.
+
+The reset synchronizer samples ``rst_n`` with two flip-flops, without asynchronous reset.
+Its output, ORed with the BIST hold, is the pipeline reset. Each unit registers its own copy
+of the pipeline reset and ORs that copy into every clock-gate enable of the unit, because a
+synchronous reset cannot act through a closed gate. Every functional flip-flop has a
+synchronous reset or none. ``s_axis_tready`` and ``m_axis_tvalid`` take their reset from
+the pipeline reset itself, one cycle ahead of the units, so no word is accepted or offered
+on the edge where the units enter reset.
+
+The minimum reset length follows from this chain: two synchronizer edges, one edge for the
+unit copies and one edge with the gates open, four cycles in all. ``interface.rst`` asks for
+eight, which leaves margin for the metastable first stage.
+
+In test mode ``rst_n`` drives the pipeline reset directly. Scan insertion replaces every
+flip-flop with a scan flip-flop and stitches eight chains by placement, balanced to within
+one flip-flop. No chain ends on the synchronizer's first stage.
+
+BIST
+----
+
+``sld_bist`` registers every BIST pin. ``bist_en`` passes two stages, and the second drives
+the macros' ``A_BIST_EN``. While either stage is set the pipeline is held in reset. Every
+``A_MEN`` and ``A_BIST_MEN`` is held at 0 while the stages differ and in the cycle after,
+because the macro allows no access in the cycle before and after ``A_BIST_EN`` changes. In
+test mode ``A_BIST_EN`` and every memory enable are held at 0.
+
+Every macro has a full 64-bit read-data register without reset. While BIST is active these
+registers load on every cycle, whatever the stall, and ``bist_dout`` is the selected
+register, registered once more at the pin. ``A_BIST_CLK`` is on the clock tree with
+``A_CLK``, and ``A_DLY`` is tied to 1.
+
+Unit connections
+----------------
+
+Every unit has ``clk``, ``reset`` (the pipeline reset), ``stall`` and ``scan_en``. The other
+connections are listed below. Pulses last one cycle, and a pulse is never given in a stalled
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``pixel_valid``, ``pixel_on[9:0]``, ``pixel_off[9:0]``, ``pixel_x[9:0]``,
+       ``pixel_row_first``, ``pixel_row_last``
+     - input, dot
+     - The next pixel of the current row is ready, with its column and whether its row is
+       row 0 or the last row of the frame. Padding pixels of a short row are ready at once.
+       Held until taken
+   * - ``pixel_take``
+     - dot, input
+     - The dot extractor takes the pixel
+   * - ``frame_threshold[9:0]``, ``frame_min_dots[6:0]``, ``frame_conf_shift[3:0]``
+     - registers, dot
+     - Frame set copied at the last accepted first-row header
+   * - ``front_min_dots[6:0]``, ``front_conf_shift[3:0]``
+     - dot, peak
+     - Settings of the front's current frame
+   * - marks and front position
+     - dot, window
+     - Defined between the two units
+   * - ``back_advance``
+     - window, reference
+     - Register output, high in phase ``P - 1`` of a stall-free cycle when the next slot
+       carries the next back pixel
+   * - ``slot_valid``, ``slot_x[9:0]``, ``slot_y[8:0]``, ``slot_row_last``
+     - window, reference, peak
+     - The current slot's back pixel and whether its row is the last of its frame. Change
+       only at the end of phase ``P - 1``
+   * - ``query_window[GROUPS-1:0][80:0]``, ``query_count[GROUPS:0][6:0]``
+     - window, lanes and peak
+     - Query window of the current slot, bit ``9 r + c`` for column ``x - 4 + c`` and row
+       ``y - 4 + r``, one copy for each group of four lanes. Count copy ``GROUPS`` goes to
+       the peak
+   * - ``select_columns[8:0][LANES+7:0]``, ``select_valid``
+     - reference, lanes
+     - Band columns of the current phase group: bit ``j`` of row ``r`` is reference column
+       ``x + 4 - (LANES * p + j)`` of row ``y - 4 + r``
+   * - ``lane_score[13:0]``, ``lane_valid``
+     - each lane, peak
+     - Score of disparity ``LANES * p + k`` for the lane's group ``p``, in group order
+   * - ``depth_push``, ``depth_word[15:0]``, ``depth_first``, ``depth_last``
+     - peak, output
+     - A depth word for the output buffer
+   * - ``frame_done``
+     - peak, input and registers
+     - The last depth word of a frame has been issued
+   * - ``register_write``, ``register_read``, ``register_index[7:0]``,
+       ``register_write_data[31:0]``, ``frame_capture``, ``status_set[7:0]``
+     - input, registers
+     - Register access in stream order, frame set capture at a first-row header, status
+       flags to set
+   * - ``response_push``, ``response_data[31:0]``, ``response_ready``
+     - registers and output
+     - A read response for the output buffer, and whether the output can take one
+   * - ``reference_write``, ``reference_index[11:0]``, ``reference_data[63:0]``
+     - input, reference
+     - A whole reference word, by its index in ``interface.rst``
+   * - ``bist_hold``
+     - BIST, top
+     - Either ``bist_en`` stage is set. ORed into the pipeline reset
+   * - ``macro_bist_*``, ``memory_guard``, ``bist_active``
+     - BIST, dot, window, reference
+     - Macro BIST pins, the enable guard, and the read-data register load
+   * - ``*_read_data[63:0]``
+     - dot, window, reference, BIST
+     - The six read-data registers
