@@ -393,10 +393,13 @@ With ``bist_en`` high, the six macros are reached through their own BIST ports.
 ``bist_sel`` chooses the macro: 0 to 3 the reference memories 0 to 3, 4 the difference
 memory, 5 the dot-map memory. ``bist_addr[7:0]`` addresses the 256-word memories.
 
-``bist_en`` passes two registers before it switches the macros. While either register is
-set, the pipeline is held in reset as after ``rst_n``, including ``s_axis_tready`` and the
-discard of the first packet after it ends. No memory access takes place while the two
-registers differ and in the cycle after.
+``bist_en`` passes two registers before it switches the macros' BIST enable. While either
+register is set, the pipeline is held in reset as after ``rst_n``, including
+``s_axis_tready`` and the discard of the first packet after it ends. The macros allow no
+access at the edge before, at and after the one at which they take a new BIST enable, so no
+memory is accessed in those three cycles. Counting the first edge that samples ``bist_en``
+high as edge 1, the first BIST access reaches a macro at edge 4. ``rst_n`` alone does not
+end BIST, and ``test_mode`` must be static while BIST requests are given.
 
 A BIST request (``bist_men``, ``bist_wen``, ``bist_ren``, address, data and mask) is sampled
 at a rising edge and reaches the macro at the next one. Counting the edge that samples a

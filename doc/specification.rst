@@ -87,12 +87,14 @@ columns 0 and 1 at once. No slot is lost at a row boundary.
 The difference memory (``u_dot.u_diff_mem``, 256x64) keeps rows ``y - 2`` and ``y - 1``. A
 word holds three columns of both rows, 10 bits each, so a row takes 214 words. Word ``w`` is
 read into the window ahead of column ``3w`` and is written with the three new differences of
-row ``y`` once column ``3w + 2`` has arrived, into the half that held row ``y - 2``. The half
-that a row uses alternates from row to row and is written with the bit mask.
+row ``y`` once column ``3w + 2`` has arrived (column 639 for the last word, which holds it
+alone), into the half that held row ``y - 2``. The half that a row uses alternates from row to
+row and is written with the bit mask.
 
 A center's mark is computed as in ``interface.rst`` and sent to the window buffer as a
-column, a row (``y - 2``, ``y - 1`` or ``y``) and a valid bit. The extractor drops marks that
-fall outside the frame.
+column offset, a row offset and a valid bit. No mark can fall outside the frame, because a
+row or column outside it has a difference sum of zero and the centroid never moves toward
+it.
 
 Frame ends
 ~~~~~~~~~~
@@ -101,8 +103,9 @@ Row ``H - 1`` of a frame is judged while the next row arrives, with the row belo
 as zero. When the next frame's row 0 follows at once, the extractor judges the old frame's
 last row in those same slots, with the new row as its zero row, and no slot is lost. When no
 pixel is waiting at the first slot after a frame's last row, the extractor runs a drain row
-of 641 slots without input, so the last rows of a frame leave the pipeline without further
-input.
+without input, so the last rows of a frame leave the pipeline without further input. The
+drain row takes 641 slots, or 640 when the next frame's first pixel is waiting at its end,
+since that pixel's first slot judges column 639.
 
 A frame is closed by its last-row flag, by row 399, or by the first row of the next frame.
 In each case the extractor treats the last received row as row ``H - 1``.
@@ -125,13 +128,31 @@ a memory word with the newest row ``g``. The back must read a word after the las
 row ``g - 2`` reaches it, and before row ``g`` overwrites row ``g - 10`` in it, and both
 happen in the same write. The eleventh slot separates them.
 
-The ring handshake keeps the front ahead of the back by at least six rows and a few
-columns, so that every word the back reads is final, and by at most seven rows, so that the
-front never writes a slot that the back still reads. The exact column lags are set in the
-RTL and checked by assertions in the window buffer. At a frame end the back needs only the
-front's drain of that frame, so it finishes the frame while the front is already in the
-next one. The front starts a new frame only after the back has started the previous one,
-which costs time only for frames of fewer than eight rows.
+The back prepares pixel ``x`` of row ``y`` from word ``w = (x + 4) div 5`` of ring rows
+``y - 4`` to ``y + 4``, and from word 0 at ``x = 0``. A bit of row ``r`` in word ``w`` can be
+set by centers in rows ``r - 1`` to ``r + 1`` and columns ``5w - 1`` to ``5w + 5``. The last
+of these, center ``(5w + 5, r + 1)``, is judged in front row ``r + 2``, and the group write of
+word ``w`` follows in the next slot. So the back may read word ``w`` of row ``y`` only after
+the front has written group word ``w`` of row ``y + 6``. When the frame ends at row
+``H - 1 <= y + 4``, the rows below it read as zero, and front row ``H`` (the merged or drain
+row) takes the place of row ``y + 6``. The group write of word ``w`` in front row ``g``
+clears the slot of row ``g - 11``, which back row ``g - 7`` still reads as its top row. So the
+front may write group word ``w`` of row ``y + 7`` only after the back has read word ``w`` of
+row ``y``.
+
+One counter keeps both rules. The lead ``L`` counts group words written by the front minus
+words read by the back, at 128 words to a row. With ``k = min(6, H - y)``, the back reads a
+word when ``L >= 128 k + 1``. It reads word 0 of a row only when ``L >= 128 k + 2``, so that
+word 1 is final too and the row runs without a gap. The front judges a center only while
+``L < 896``. In columns, the front leads by at least six rows and nine columns plus two
+slots, and by at most seven rows and nine columns. In steady state the row-start rule fixes
+the lead at six rows and 12 columns (3,852 slots), and a frame's first back slot comes 3,854
+slots after its first pixel is taken. Assertions in the window buffer check both rules from
+the ring and word positions directly, independently of ``L``.
+
+At a frame end the back needs only the front's drain of that frame, so it finishes the frame
+while the front is already in the next one. The front starts a new frame only after the back
+has started the previous one, which binds only for frames of six rows or fewer.
 
 The 9x9 query window shifts one column per slot, taking column ``x + 4`` from a staged word.
 Its dot count is updated with it. At the first pixel of a row the window is cleared and
@@ -191,7 +212,10 @@ Frame settings
 The registers copy ``DOT_THRESHOLD``, ``MIN_DOTS`` and ``CONF_SHIFT`` into a frame set when
 the input accepts a first-row header. The dot extractor takes the frame set at the first
 pixel of its frame, and the peak unit takes ``MIN_DOTS`` and ``CONF_SHIFT`` from the dot
-extractor at the first pixel of the same frame. Because the front starts a frame only after
+extractor during the back's slot (0, 0) of the same frame. A frame's last row is judged
+during the next frame's row 0, after that frame's first pixel has loaded new settings, so
+the extractor keeps a second threshold that takes the frame's copy at every row start and
+therefore follows one row behind. Because the front starts a frame only after
 the back has started the previous one, each frame is judged with the settings of its own
 header.
 
@@ -234,9 +258,11 @@ BIST
 ----
 
 ``sld_bist`` registers every BIST pin. ``bist_en`` passes two stages, and the second drives
-the macros' ``A_BIST_EN``. While either stage is set the pipeline is held in reset. Every
-``A_MEN`` and ``A_BIST_MEN`` is held at 0 while the stages differ and in the cycle after,
-because the macro allows no access in the cycle before and after ``A_BIST_EN`` changes. In
+the macros' ``A_BIST_EN``. While either stage is set the pipeline is held in reset. The
+macro takes ``A_BIST_EN`` at a clock edge and allows no access at the edge before, at and
+after the one that takes a new value. Two more stages follow the second, and every ``A_MEN``
+and ``A_BIST_MEN`` is held at 0 while any two neighbouring stages differ. The stages have no
+reset, so a reset alone never moves the macros in or out of BIST mode. In
 test mode ``A_BIST_EN`` and every memory enable are held at 0.
 
 Every macro has a full 64-bit read-data register without reset. While BIST is active these
@@ -273,9 +299,16 @@ cycle.
    * - ``front_min_dots[6:0]``, ``front_conf_shift[3:0]``
      - dot, peak
      - Settings of the front's current frame
-   * - marks and front position
+   * - ``front_advance``, ``mark_valid``, ``mark_column[1:0]``, ``mark_row[1:0]``
      - dot, window
-     - Defined between the two units
+     - Register, held for one slot: the previous slot judged a center, whether it is a dot,
+       and the mark's offset from it ({right, left} and {below, above})
+   * - ``front_row_first``, ``front_row_drain``
+     - dot, window
+     - The front's row is row 0 of a frame, or a drain row
+   * - ``front_ready``, ``back_frame``
+     - window, dot
+     - The lead is below 896 words, and a toggle when the back issues (0, 0) of a frame
    * - ``back_advance``
      - window, reference
      - Register output, high in phase ``P - 1`` of a stall-free cycle when the next slot

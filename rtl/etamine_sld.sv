@@ -73,14 +73,14 @@ module etamine_sld #(
   logic [6:0]  front_min_dots;
   logic [3:0]  front_conf_shift;
 
-  logic        mark_valid;
-  logic [9:0]  mark_x;
-  logic [1:0]  mark_row;
   logic        front_advance;
-  logic        front_row_start;
-  logic        front_frame_start;
-  logic        front_drain;
+  logic        mark_valid;
+  logic [1:0]  mark_column;
+  logic [1:0]  mark_row;
+  logic        front_row_first;
+  logic        front_row_drain;
   logic        front_ready;
+  logic        back_frame;
 
   logic        back_advance;
   logic        slot_valid;
@@ -200,14 +200,14 @@ module etamine_sld #(
     .frame_conf_shift          (frame_conf_shift),
     .front_min_dots            (front_min_dots),
     .front_conf_shift          (front_conf_shift),
-    .mark_valid                (mark_valid),
-    .mark_x                    (mark_x),
-    .mark_row                  (mark_row),
     .front_advance             (front_advance),
-    .front_row_start           (front_row_start),
-    .front_frame_start         (front_frame_start),
-    .front_drain               (front_drain),
+    .mark_valid                (mark_valid),
+    .mark_column               (mark_column),
+    .mark_row                  (mark_row),
+    .front_row_first           (front_row_first),
+    .front_row_drain           (front_row_drain),
     .front_ready               (front_ready),
+    .back_frame                (back_frame),
     .macro_bist_enable         (macro_bist_enable),
     .macro_bist_memory_enable  (macro_bist_memory_enable[4]),
     .macro_bist_write          (macro_bist_write),
@@ -228,14 +228,14 @@ module etamine_sld #(
     .reset                     (reset),
     .stall                     (stall),
     .scan_en                   (scan_en),
-    .mark_valid                (mark_valid),
-    .mark_x                    (mark_x),
-    .mark_row                  (mark_row),
     .front_advance             (front_advance),
-    .front_row_start           (front_row_start),
-    .front_frame_start         (front_frame_start),
-    .front_drain               (front_drain),
+    .mark_valid                (mark_valid),
+    .mark_column               (mark_column),
+    .mark_row                  (mark_row),
+    .front_row_first           (front_row_first),
+    .front_row_drain           (front_row_drain),
     .front_ready               (front_ready),
+    .back_frame                (back_frame),
     .back_advance              (back_advance),
     .slot_valid                (slot_valid),
     .slot_x                    (slot_x),

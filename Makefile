@@ -1,0 +1,29 @@
+# Etamine-SLD build. Results go to build/, which may be a link to a cache folder.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/etamine_sld.toml
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all lint cases bench check-function ci signoff
+
+all: place
+
+# RTL
+lint:
+	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -DFUNCTIONAL \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/models/sg13g2_slgcp_1.v \
+	  $(RTL) --top-module etamine_sld
+
+# TEST VECTORS
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# FUNCTION
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+include flow/flow.mk
