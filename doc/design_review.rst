@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the
 plan. Each finding below has a failing case, worked through by hand, and names the test or
-run that covers it. Row R11 was found while deriving the ring's column lags, and rows R12 to
-R14 come from a second review of the plan. Bench runs are named by their plusargs
+run that covers it. Row R11 was found while deriving the ring's column lags, rows R12 to R14
+come from a second review of the plan, and row R15 was found by the ``packets`` run. Bench runs are named by their plusargs
 (``+test=...``) and are listed in ``tb/README.rst``.
 
 .. list-table::
@@ -122,6 +122,17 @@ R14 come from a second review of the plan. Bench runs are named by their plusarg
        ``s_axis_tready`` flop and every unit's reset copy. The BIST registers and stages are
        reset only by ``rst_n``.
      - ``bist`` (``s_axis_tready`` low throughout, frame after BIST against the model)
+
+   * - R15
+     - Two register reads arrive between two rows of an open frame. The first response waits
+       for the end of the back's row, the second read waits at the input, and the back's row
+       needs the extractor to judge column 639, which it did only in the first slot of the
+       next row, behind the waiting read. The stream stops.
+     - RTL respin
+     - When the next row's first pixel is not waiting, the extractor judges column 639 at
+       once in a slot without input, so the back finishes its row from the input already
+       taken.
+     - ``packets`` (two back-to-back reads between rows of a frame)
 
 The review left these estimates unchanged, to be replaced by measured figures: the stall
 throughput with a two-entry output buffer (about 73% against the bar of 70%), the outline

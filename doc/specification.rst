@@ -84,6 +84,15 @@ the zero column 640 and is judged in the first slot of the next row, where the i
 column is held aside for one slot. At the second slot the window is cleared and loaded with
 columns 0 and 1 at once. No slot is lost at a row boundary.
 
+When a row of an open frame has ended and the next row's first pixel is not waiting, the
+extractor judges column 639 at once, in a slot without input, and records that it is done.
+The next row's first slot then takes its pixel and holds it aside without judging. The marks
+of that slot complete the newest row in the ring, so the back can finish its own row without
+further input. This matters for register reads: a read response waits for the end of a row
+of depth words, and a second read waits at the input until the first response has left, so
+without the early judgement two reads between rows of a frame would stop the stream. In the
+gapless case the first pixel is always waiting and nothing changes.
+
 The difference memory (``u_dot.u_diff_mem``, 256x64) keeps rows ``y - 2`` and ``y - 1``. A
 word holds three columns of both rows, 10 bits each, so a row takes 214 words. Word ``w`` is
 read into the window ahead of column ``3w`` and is written with the three new differences of
@@ -176,11 +185,21 @@ the prefetch registers. Like the query window, the band is cleared and loaded wi
 last four pixels of a row, which need no new columns. Rows outside 0 to 399 read as zero.
 
 Each memory's read data is registered at its pins, and the memories are read nine times per
-64 pixels, at most three times in a slot.
+64 pixels, at most three times for each fetch, in cycles 2 to 4 after the slot starts. The
+prefetch registers are indexed by memory and read step rather than by band row, and the
+rotation by ``y mod 4`` is applied where a column enters the band, which saves a 4:1
+multiplexer on 576 bits.
+
+A reference load between frames can replace word 0 of the next frame's row 0 after it was
+prefetched. The store therefore fetches that word again in an idle slot after reset and
+after every reference write. This needs the frame's first back pixel at least two slots
+later, and the ring handshake gives about 3,854.
 
 In each phase ``p`` a select register picks band columns ``LANES * p`` to
 ``LANES * p + LANES + 7`` for the lanes. Lane ``k`` scores disparity ``d = LANES * p + k``
-from columns ``k`` to ``k + 8`` of the selection.
+from columns ``k`` to ``k + 8`` of the selection. The selection for group ``p`` is registered
+at the end of phase ``p - 1`` (group 0 at the end of the previous slot), and the lanes score
+it in phase ``p``, while the query window of the same slot is still in place.
 
 Correlation lanes
 ~~~~~~~~~~~~~~~~~

@@ -93,6 +93,7 @@ module sld_dot #(
   logic       valid_middle;
   logic       valid_bottom;
   logic       front_frame;     // toggles at every frame start of the front
+  logic       row_closed;      // column 639 judged ahead of the next row's first pixel
 
   logic row_boundary;
   logic frame_opens;
@@ -101,6 +102,7 @@ module sld_dot #(
   logic start_row;
   logic start_drain;
   logic flush_only;
+  logic close_early;
   logic continue_row;
   logic row_start;
 
@@ -115,6 +117,7 @@ module sld_dot #(
   assign start_row = row_boundary & pixel_valid & ~pixel_row_first & row_real & ~row_last & front_ready;
   assign start_drain = row_boundary & row_real & frame_closes & ~frame_opens & front_ready;
   assign flush_only = row_boundary & row_drain & ~frame_opens & front_ready;
+  assign close_early = row_boundary & row_real & ~row_last & ~row_closed & ~pixel_valid & front_ready;
   assign continue_row = ~row_boundary & (row_drain | pixel_valid) & front_ready;
   assign row_start = start_frame | start_row | start_drain;
 
@@ -134,6 +137,8 @@ module sld_dot #(
   );
 
   // At a row boundary a center is judged only while column 639 of the previous row is due.
+  // When the next row's first pixel is late, column 639 is judged at once without input,
+  // because the back can need its marks to finish a row before more input can arrive.
   always_ff @(posedge slot_clk) begin
     if (reset_copy) begin
       slot_go <= 1'b0;
@@ -142,13 +147,15 @@ module sld_dot #(
       slot_judge <= 1'b0;
       slot_row_start <= 1'b0;
       slot_new_frame <= 1'b0;
+      row_closed <= 1'b0;
     end else begin
-      slot_go <= row_start | flush_only | continue_row;
+      slot_go <= row_start | flush_only | close_early | continue_row;
       slot_take <= start_frame | start_row | (continue_row & ~row_drain);
       slot_step <= row_start | continue_row;
-      slot_judge <= ~row_boundary | row_real | row_drain;
+      slot_judge <= ~row_boundary | (row_real & ~row_closed) | row_drain;
       slot_row_start <= row_start;
       slot_new_frame <= start_frame;
+      row_closed <= close_early | (row_closed & ~row_start);
     end
   end
 
@@ -446,6 +453,7 @@ module sld_dot #(
 
   // CHECKS
   logic [9:0] take_column;
+  logic center_row_open;   // column 0 of the judged row is judged and column 639 is not yet
 
   assign take_column = 10'(3 * column_word) + 10'(column_offset);
 
@@ -457,6 +465,24 @@ module sld_dot #(
     if (!reset_copy && phase_last && row_boundary && pixel_valid && !pixel_row_first) begin
       assert (row_real && !row_last)
         else $error("row without the first-row flag while no frame is open");
+    end
+  end
+
+  // Each judged row takes column 0 first and column 639 last, exactly once each.
+  always @(posedge clk) begin
+    if (reset_copy) begin
+      center_row_open <= 1'b0;
+    end else if (phase_shift && slot_go && slot_judge && !stall) begin
+      if (column_zero) begin
+        assert (center_row_open)
+          else $error("center column 639 judged twice or before column 0 of its row");
+        center_row_open <= 1'b0;
+      end
+      if (column_one) begin
+        assert (!center_row_open)
+          else $error("center column 0 judged while column 639 of the previous row is due");
+        center_row_open <= 1'b1;
+      end
     end
   end
 
