@@ -372,11 +372,20 @@ def packets():
     case.load(0, [(1 << 64) - 1] * 10)
     case.row(rows[7], 300)
     case.read(model.STATUS)
+    case.read(model.DOT_THRESHOLD)
     case.row(rows[8], 8, header=0x03FFFE00)
     case.read(model.MIN_DOTS)
 
+    # reads back to back while the back is inside row 0
     on, off = scene(case.rng, pattern, height=8)
-    case.frame(pixel_words(case.rng, on, off, junk=True), junk_headers=True)
+    words = pixel_words(case.rng, on, off, junk=True)
+    for y in range(8):
+        header = int(case.rng.integers(0, 1 << 17)) << 9
+        case.row(words[y], y, first=y == 0, last=y == 7, header=header)
+        if y == 6:
+            case.read(model.ID)
+            case.read(model.FRAME_COUNT)
+            case.read(model.CONF_SHIFT)
     case.read(model.STATUS)
     case.write(model.STATUS, 0xFF)
 
@@ -475,6 +484,15 @@ def reset():
     case.read(model.DOT_THRESHOLD)
     case.read(model.STATUS)
     case.read(model.FRAME_COUNT)
+    case.drain()
+
+    # a read header waiting alone at the input
+    case.mark(7)
+    case.read(model.ID)
+    case.read(model.STATUS)
+    case.reset()
+    case.dummy()
+    case.read(model.STATUS)
     return case
 
 
@@ -509,6 +527,16 @@ def directed():
     for y in range(1, LOADED_ROWS, 3):
         pattern[y, 150 + (y % 2) * 4:270:8] = 1
 
+    # Row 7 ends in a dot every third column. A band column left over from the end of row 7
+    # would then add a lone match to the first pixels of row 8 in the second frame.
+    pattern[7, 573:640] = 0
+    pattern[7, 577:640:3] = 1
+
+    # dots that the last pixel of the second frame matches at d = 62
+    for y, x in ((9, 574), (11, 577)):
+        pattern[y - 2:y + 3, x - 2:x + 3] = 0
+        pattern[y, x] = 1
+
     # d = 0 at the row start, d = 63 next to it, d = 10 over the repeating dots
     disparity = np.full((HEIGHT, model.WIDTH), 5, dtype=np.int64)
     fraction = np.full((HEIGHT, model.WIDTH), 0.1)
@@ -540,12 +568,19 @@ def directed():
     case.read(model.ID)
     case.frame(pixel_words(rng, on, off, junk=True))
 
-    # threshold edge, saturated confidence, q at MIN_DOTS = 1
-    on, off = scene(rng, pattern)
+    # threshold edge, saturated confidence, q at MIN_DOTS = 1, last pixel at d = 62
+    disparity, fraction = disparity_field(rng)
+    disparity[6:, 560:] = 62
+    fraction[6:, 560:] = 0.0
+    on, off = render(rng, pattern, disparity, fraction)
     for x in range(20, 620, 40):
         on[5, x - 3:x + 4] = off[5, x - 3:x + 4]
         on[4:7, x - 3:x + 4] = np.minimum(on[4:7, x - 3:x + 4], off[4:7, x - 3:x + 4] + 100)
         on[5, x] = off[5, x] + 200 + (x // 40) % 2
+
+    # lone mark at the start of row 8
+    on[:, :13] = off[:, :13]
+    on[8, 0] = off[8, 0] + 300
     on = np.clip(on, 0, 1023)
     case.write(model.DOT_THRESHOLD, 200)
     case.write(model.MIN_DOTS, 1)
@@ -606,6 +641,9 @@ def check_directed(case):
         ("q = 1 with MIN_DOTS = 1", int(np.count_nonzero(edge["query_count"] == 1))),
         ("q = 0", int(np.count_nonzero(edge["query_count"] == 0))),
         ("saturated confidence", valid_at(edge, edge["confidence"] == 63)),
+        ("valid row starts below one lone match", int(np.count_nonzero(
+            edge["valid"][4:, :5] & (edge["peak_score"][4:, :5] < model.WEIGHT[1])))),
+        ("last pixel at d = 62", int(edge["valid"][-1, -1] and edge["best"][-1, -1] == 62)),
         ("valid with q = 0", valid_at(noisy, noisy["query_count"] == 0)),
         ("dots in empty frame", int(empty["marks"].sum())),
         ("offsets", sorted(offsets)),

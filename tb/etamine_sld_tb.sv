@@ -644,6 +644,14 @@ module etamine_sld_tb;
     cycles(3);
     test_mode = 1'b0;
     hold_exempt = 1'b0;
+
+    // a read header alone in the input, behind a response that the output holds
+    wait_mark(7);
+    ready_mode = READY_LOW;
+    cycles(40);
+    if (!m_axis_tvalid) fail("no read response waiting on the port");
+    reset_pulse(SWITCH_DUMMY);
+    ready_mode = READY_HIGH;
   endtask
 
   // BIST RUN
@@ -664,15 +672,18 @@ module etamine_sld_tb;
     bist_ren = 1'b0;
   endtask
 
-  task automatic bist_macro(input int macro);
+  function automatic int bist_base(input int macro, input int bit_index);
     int depth;
+    depth = macro < 4 ? 1024 : 256;
+    return (bit_index * (depth / 64)) ^ (bit_index % 2 == 1 ? depth / 64 - 1 : 0);
+  endfunction
+
+  task automatic bist_macro(input int macro);
     int base [64];
     logic [63:0] ones;
     logic [63:0] data;
     ones = '1;
-    depth = macro < 4 ? 1024 : 256;
-    for (int bit_index = 0; bit_index < 64; bit_index++)
-      base[bit_index] = (bit_index * (depth / 64)) ^ (bit_index % 2 == 1 ? depth / 64 - 1 : 0);
+    for (int bit_index = 0; bit_index < 64; bit_index++) base[bit_index] = bist_base(macro, bit_index);
 
     // walking one and walking zero
     for (int bit_index = 0; bit_index < 64; bit_index++)
@@ -731,6 +742,25 @@ module etamine_sld_tb;
     for (int macro = 0; macro < 6; macro++) bist_macro(macro);
     bist_checking = 1'b0;
     if (bist_reads != 6 * 264) fail($sformatf("%0d BIST reads checked", bist_reads));
+
+    // rst_n low for 8 cycles, with a read request sampled at the third edge, where the units
+    // take their reset. The interface leaves the data of that read open, so it is not checked.
+    rst_n = 1'b0;
+    cycles(2);
+    bist_access(1'b0, 0, bist_base(0, 0), 64'd1, '1);
+    cycles(RESET_CYCLES - 3);
+    rst_n = 1'b1;
+    cycles(RESET_CYCLES);
+
+    // BIST and the memory contents survive
+    bist_checking = 1'b1;
+    for (int macro = 0; macro < 6; macro++) begin
+      bist_access(1'b0, macro, bist_base(macro, 5), 64'd1 << 5, '1);
+      bist_access(1'b0, macro, bist_base(macro, 6) ^ 2, ~(64'd1 << 6), '1);
+    end
+    cycles(4);
+    bist_checking = 1'b0;
+    if (bist_reads != 6 * 266) fail($sformatf("%0d BIST reads checked after the reset", bist_reads));
     cycles(8);
     bist_en = 1'b0;
     cycles(3);
