@@ -2,7 +2,7 @@ include = "signoff/etamine_sld.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/etamine_sld/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/etamine_sld/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/etamine_sld/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/etamine_sld/base/6_final.gds"
 

@@ -1,0 +1,71 @@
+flow_default_goal := $(.DEFAULT_GOAL)
+
+flow_build    := build/flow
+flow_results  := $(flow_build)/results/ihp-sg13g2/etamine_sld/base
+flow_verilog  ?= $(sort $(wildcard rtl/*.sv))
+flow_threads  := 8
+flow_orfs      = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(flow_build) \
+                 NUM_CORES=$(flow_threads) VERILOG_FILES="$(strip $(abspath $(flow_verilog)))"
+
+flow_synth_inputs     := flow/config.mk $(wildcard constraints/*.sdc)
+flow_floorplan_inputs := flow/config.mk flow/floorplan.py flow/outline.tcl flow/post_floorplan.tcl \
+                         flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
+flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/post_place.tcl
+
+# HASH STAMPS
+# Each stage runs again when the content of its inputs changes, whatever their dates.
+# A stamp is rewritten only when its hash differs, and stages depend on stamps.
+define flow_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(strip $(flow_verilog))"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+$(flow_build)/synth.hash: flow-always
+	$(call flow_stamp,$(flow_verilog) $(flow_synth_inputs))
+
+$(flow_build)/floorplan.hash: $(flow_build)/synth.done flow-always
+	$(call flow_stamp,$(flow_results)/1_2_yosys.v $(flow_results)/1_synth.sdc $(flow_floorplan_inputs))
+
+$(flow_build)/place.hash: $(flow_build)/floorplan.done flow-always
+	$(call flow_stamp,$(flow_results)/2_floorplan.odb $(flow_results)/2_floorplan.sdc $(flow_place_inputs))
+
+# STAGES
+$(flow_build)/synth.done: $(flow_build)/synth.hash
+	$(flow_orfs) clean_synth
+	$(flow_orfs) synth
+	touch $@
+
+$(flow_build)/floorplan.done: $(flow_build)/floorplan.hash
+	python3 flow/floorplan.py --netlist $(flow_results)/1_2_yosys.v \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_*x64_c2_bm_bist.lef) \
+	  --output $(flow_build)/floorplan.json
+	$(flow_orfs) do-floorplan
+	touch $@
+
+$(flow_build)/place.done: $(flow_build)/place.hash
+	$(flow_orfs) do-place
+	touch $@
+
+.PHONY: synth floorplan place check-place check-floorplan flow-always
+synth: $(flow_build)/synth.done
+floorplan: $(flow_build)/floorplan.done
+place: $(flow_build)/place.done
+
+# CHECKS
+# Each SDC is read into a session of its own, with warnings fatal.
+check-place: $(flow_build)/place.done
+	for sdc in constraints/flow.sdc constraints/func.sdc constraints/shift.sdc constraints/capture.sdc; do \
+	  $(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl CHECK_SDC=$(CURDIR)/$$sdc \
+	    RUN_LOG_NAME_STEM=check_place_$$(basename $$sdc .sdc) || exit 1; \
+	done
+
+check-floorplan: $(flow_build)/place.done
+	python3 scripts/check_floorplan.py --config flow/config.mk \
+	  --synth $(flow_results)/1_synth.odb --placed $(flow_results)/3_place.odb
+
+flow-always:
+
+.DEFAULT_GOAL := $(flow_default_goal)

@@ -1,0 +1,3 @@
+# Port and repair buffers join the supply nets here, before anything reads the
+# placed database.
+global_connect

@@ -1,0 +1,355 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+try:
+    import odb
+except ImportError:
+    # The database reader lives inside OpenROAD's Python.
+    command = ["openroad", "-python", "-exit", "-no_splash", os.path.abspath(__file__), *sys.argv[1:]]
+    try:
+        os.execvp(command[0], command)
+    except OSError as error:
+        sys.exit(f"check_floorplan: cannot start openroad: {error}")
+
+# TARGETS
+UTILIZATION = (0.51, 0.53)
+KEEPOUT = 220.0
+CHANNEL = (135.0, 165.0)
+CHAINS = 8
+TOP_SIGNAL_LAYER = "Metal5"
+SUPPLY_PIN_LAYER = "TopMetal1"
+ROW_HEIGHT = 3.78
+SCAN_PORTS = {"clk", "rst_n", "test_mode"}
+PIN_SIDES = [("s_axis_", "west"), ("m_axis_", "east"), ("scan_", "south"), ("bist_", "south")]
+REFERENCE = "u_reference.u_ref_mem_{}"
+DIFF = "u_dot.u_diff_mem"
+MAP = "u_window.u_map_mem"
+DELAY_CELL = re.compile(r"sg13g2_(buf|dlygate)\w*")
+
+failures = 0
+
+
+def report(passed, what, detail=""):
+    global failures
+    if not passed:
+        failures += 1
+    print(f"{'PASS' if passed else 'FAIL'}: {what}" + (f" ({detail})" if detail else ""))
+
+
+def read_config(path, settings=None):
+    settings = {} if settings is None else settings
+    with open(path) as config:
+        for line in config:
+            words = line.split("#", 1)[0].strip()
+            include = re.match(r"^-?include\s+(\S+)$", words)
+            if include:
+                read_config(include.group(1), settings)
+                continue
+            assignment = re.match(r"^(?:export\s+)?(\w+)\s*(\?=|:=|=)\s*(.*)$", words)
+            if assignment:
+                name, operator, value = assignment.groups()
+                if operator != "?=" or name not in settings:
+                    settings[name] = value.strip()
+    return settings
+
+
+def load(path):
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database, database.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def box_um(block, box):
+    return [microns(block, value) for value in (box.xMin(), box.yMin(), box.xMax(), box.yMax())]
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def covers(outer, inner):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
+
+
+def area(block, inst):
+    master = inst.getMaster()
+    return microns(block, master.getWidth()) * microns(block, master.getHeight())
+
+
+# SETTINGS
+def check_settings(settings, block):
+    report(settings.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER, "signals routed up to Metal5",
+           f"MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')}")
+    layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    top = layers.index(TOP_SIGNAL_LAYER)
+    minimum = settings.get("MIN_ROUTING_LAYER", "Metal2")
+    report(minimum in layers[:top + 1], "lowest signal layer at or below Metal5", f"MIN_ROUTING_LAYER = {minimum}")
+    high = []
+    supply_layers = set()
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer().getName()
+                if bterm.getSigType() in ("POWER", "GROUND"):
+                    supply_layers.add(layer)
+                elif layers.index(layer) > top:
+                    high.append(bterm.getName())
+    report(not high, "signal pins at or below Metal5", ", ".join(high[:5]))
+    report(supply_layers == {SUPPLY_PIN_LAYER}, "supply pins on TopMetal1 only", ", ".join(sorted(supply_layers)))
+    grid_layers = set()
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            for swire in net.getSWires():
+                for wire in swire.getWires():
+                    if not wire.isVia():
+                        grid_layers.add(wire.getTechLayer().getName())
+    report("TopMetal2" not in grid_layers, "no power grid on TopMetal2", ", ".join(sorted(grid_layers)))
+
+
+# UTILIZATION
+def check_utilization(synth_block, block):
+    logic = sum(area(synth_block, inst) for inst in synth_block.getInsts()
+                if not inst.getMaster().isBlock() and not DELAY_CELL.fullmatch(inst.getMaster().getName()))
+    macros = sum(area(synth_block, inst) for inst in synth_block.getInsts() if inst.getMaster().isBlock())
+    core = box_um(block, block.getCoreArea())
+    free = (core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT * KEEPOUT
+    utilization = (logic + macros) / free
+    report(UTILIZATION[0] <= utilization <= UTILIZATION[1], "utilization at the start 52% +- 1",
+           f"{logic / 1e6:.3f} mm2 logic without buffers + {macros / 1e6:.3f} mm2 macros over "
+           f"{free / 1e6:.3f} mm2 = {100 * utilization:.2f}%")
+    width, height = core[2] - core[0], core[3] - core[1]
+    report(abs(width / height - 1.5) < 0.01, "core 1.5:1 wide", f"{width:.2f} x {height:.2f} um")
+
+
+# KEEP-OUT
+def check_keepout(block):
+    core = box_um(block, block.getCoreArea())
+    keepout = [core[2] - KEEPOUT, core[3] - KEEPOUT, core[2], core[3]]
+    cells = [inst.getName() for inst in block.getInsts()
+             if inst.isPlaced() and overlaps(box_um(block, inst.getBBox()), keepout)]
+    report(not cells, "keep-out free of cells", ", ".join(cells[:5]))
+    rows = [row.getName() for row in block.getRows() if overlaps(box_um(block, row.getBBox()), keepout)]
+    report(not rows, "keep-out free of rows", ", ".join(rows[:5]))
+    placement = [blockage for blockage in block.getBlockages()
+                 if not blockage.isSoft() and covers(box_um(block, blockage.getBBox()), keepout)]
+    report(bool(placement), "hard placement blockage over the keep-out")
+    routing = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+               if covers(box_um(block, obstruction.getBBox()), keepout)}
+    layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
+    missing = [layer for layer in layers if layer not in routing]
+    report(not missing, "routing blockage over the keep-out on every layer",
+           "missing " + ", ".join(missing) if missing else ", ".join(layers))
+    grid = 0
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                if overlaps(box_um(block, wire), keepout):
+                    grid += 1
+    report(grid == 0, "power grid kept out of the keep-out", f"{grid} shapes")
+    return keepout
+
+
+# MACROS
+def find_macro(block, name):
+    found = [inst for inst in block.getInsts()
+             if inst.getMaster().isBlock() and inst.getName().startswith(name + ".")]
+    return found[0] if len(found) == 1 else None
+
+
+def check_macros(block, keepout):
+    core = box_um(block, block.getCoreArea())
+    names = {f"REF {index}": REFERENCE.format(index) for index in range(4)}
+    names.update({"diff": DIFF, "map": MAP})
+    boxes = {}
+    for label, name in names.items():
+        inst = find_macro(block, name)
+        report(inst is not None, f"{label} found as the SRAM under {name}")
+        if inst is None:
+            return
+        boxes[label] = (box_um(block, inst.getBBox()), inst.getOrient())
+
+    def at(value, target, tolerance=ROW_HEIGHT):
+        return abs(value - target) < tolerance
+
+    west_x = boxes["REF 0"][0][0]
+    middle_x = boxes["REF 1"][0][0]
+    for label in ("REF 0", "REF 1"):
+        box, orient = boxes[label]
+        report(orient == "R0" and at(box[3], core[3]), f"{label} on the north edge in R0, pins facing south",
+               f"{orient}, top at {box[3]:.2f} of {core[3]:.2f}")
+    for label in ("REF 2", "REF 3"):
+        box, orient = boxes[label]
+        report(orient == "MX" and at(box[1], core[1]), f"{label} on the south edge in MX, pins facing north",
+               f"{orient}, bottom at {box[1]:.2f} of {core[1]:.2f}")
+    report(at(west_x, core[0]) and at(boxes["REF 2"][0][0], west_x), "REF 0 and 2 in the west column",
+           f"x = {west_x:.2f}, {boxes['REF 2'][0][0]:.2f}")
+    report(middle_x >= boxes["REF 0"][0][2] and at(boxes["REF 3"][0][0], middle_x),
+           "REF 1 and 3 in the middle column", f"x = {middle_x:.2f}, {boxes['REF 3'][0][0]:.2f}")
+    report(boxes["REF 1"][0][2] <= keepout[0], "north row ends west of the keep-out",
+           f"{boxes['REF 1'][0][2]:.2f} <= {keepout[0]:.2f}")
+
+    diff, diff_orient = boxes["diff"]
+    memory, map_orient = boxes["map"]
+    report(diff_orient == "R0" and at(diff[0], west_x), "diff memory in the west column, pins facing south",
+           f"{diff_orient} at x = {diff[0]:.2f}")
+    report(map_orient == "MX" and at(memory[0], west_x), "map memory in the west column, pins facing north",
+           f"{map_orient} at x = {memory[0]:.2f}")
+    report(memory[3] < diff[1], "map memory below the diff memory, logic between them",
+           f"gap {diff[1] - memory[3]:.2f} um")
+    north_channel = boxes["REF 0"][0][1] - diff[3]
+    south_channel = memory[1] - boxes["REF 2"][0][3]
+    for label, channel in (("REF 0 to diff", north_channel), ("map to REF 2", south_channel)):
+        report(CHANNEL[0] <= channel <= CHANNEL[1], f"channel {label} about 150 um high", f"{channel:.2f} um")
+    return boxes
+
+
+# PINS
+def check_pins(block, keepout, boxes):
+    die = box_um(block, block.getDieArea())
+    south_row_end = max(boxes["REF 2"][0][2], boxes["REF 3"][0][2])
+    misplaced = {}
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        side = next((side for prefix, side in PIN_SIDES if name.startswith(prefix)),
+                    "south" if name in SCAN_PORTS else None)
+        placed = [box_um(block, box) for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not placed:
+            misplaced[name] = "unplaced"
+            continue
+        x0, y0, x1, y1 = placed[0]
+        edges = {"west": x0 <= die[0], "east": x1 >= die[2], "south": y0 <= die[1], "north": y1 >= die[3]}
+        count += 1
+        if side is None or not edges[side]:
+            misplaced[name] = next((edge for edge, on in edges.items() if on), "inside")
+        elif side == "east" and y1 > keepout[1]:
+            misplaced[name] = "east beside the keep-out"
+        elif side == "south" and x0 < south_row_end:
+            misplaced[name] = "south under the macro row"
+    report(not misplaced and count > 0, f"{count} signal pins on their sides",
+           ", ".join(f"{name} {where}" for name, where in list(misplaced.items())[:6]))
+
+
+# SCAN CHAINS
+def reach(net):
+    """Input pins and output ports fed by a net, seen through buffers and delay cells."""
+    pins, ports = [], []
+    pending, seen = [net], set()
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        ports.extend(bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT")
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            if DELAY_CELL.fullmatch(inst.getMaster().getName()):
+                pending.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
+            else:
+                pins.append(iterm)
+    return pins, ports
+
+
+def is_scan(inst):
+    master = inst.getMaster()
+    return master.findMTerm("SCD") is not None and master.findMTerm("SCE") is not None
+
+
+def pins_named(pins, name):
+    return [pin.getInst() for pin in pins if pin.getMTerm().getName() == name]
+
+
+def trace(block, chain, limit):
+    scan_in = block.findBTerm(f"scan_in[{chain}]")
+    scan_out = f"scan_out[{chain}]"
+    if scan_in is None or block.findBTerm(scan_out) is None:
+        return [], "scan ports missing"
+    order = []
+    seen = set()
+    net = scan_in.getNet()
+    while True:
+        pins, ports = reach(net)
+        flops = pins_named(pins, "SCD")
+        if scan_out in ports and not flops and order:
+            return order, ""
+        if len(flops) != 1:
+            after = order[-1].getName() if order else "scan_in"
+            return order, f"{len(flops)} scan inputs after {after}"
+        inst = flops[0]
+        if inst.getName() in seen or len(order) > limit:
+            return order, f"{inst.getName()} reached twice"
+        seen.add(inst.getName())
+        order.append(inst)
+        net = inst.findITerm("Q").getNet()
+
+
+def check_chains(block):
+    scan_flops = {inst.getName() for inst in block.getInsts() if is_scan(inst)}
+    synchronizer = [inst for inst in block.getInsts() if inst.getName().startswith("u_reset_sync.")
+                    and inst.getMaster().findMTerm("CLK") is not None]
+    report(len(synchronizer) == 2 and not any(is_scan(inst) for inst in synchronizer),
+           "both reset synchronizer flops left out of scan", ", ".join(inst.getName() for inst in synchronizer))
+
+    enable = block.findBTerm("scan_en")
+    pins, _ = reach(enable.getNet() if enable else None)
+    enabled = {inst.getName() for inst in pins_named(pins, "SCE")}
+    off = sorted(scan_flops - enabled)
+    report(not off, "every scan flop enabled from scan_en",
+           f"{len(off)} not, such as {', '.join(off[:3])}" if off else "")
+
+    lengths = []
+    chained = set()
+    for chain in range(CHAINS):
+        order, problem = trace(block, chain, len(scan_flops))
+        if problem:
+            report(False, f"chain {chain} traced from scan_in[{chain}] to scan_out[{chain}]", problem)
+            continue
+        lengths.append(len(order))
+        chained.update(inst.getName() for inst in order)
+        last = order[-1].getName()
+        report(not last.startswith("u_reset_sync."), f"chain {chain}: {len(order)} flops, ends on {last}")
+    report(len(lengths) == CHAINS and max(lengths) - min(lengths) <= 1, "eight chains balanced within one flop",
+           ", ".join(str(length) for length in lengths))
+    missing = scan_flops - chained
+    report(not missing, f"all {len(scan_flops)} scan flops in a chain", f"{len(missing)} left out" if missing else "")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Floorplan and scan checks of the placed etamine_sld.")
+    parser.add_argument("--config", required=True, help="ORFS design configuration")
+    parser.add_argument("--synth", required=True, help="synthesized database (1_synth.odb)")
+    parser.add_argument("--placed", required=True, help="placed database (3_place.odb)")
+    args = parser.parse_args()
+
+    for path in (args.config, args.synth, args.placed):
+        if not os.path.isfile(path):
+            sys.exit(f"check_floorplan: {path} is missing")
+    settings = read_config(args.config)
+    _, synth_block = load(args.synth)
+    _, block = load(args.placed)
+
+    check_settings(settings, block)
+    check_utilization(synth_block, block)
+    keepout = check_keepout(block)
+    boxes = check_macros(block, keepout)
+    if boxes:
+        check_pins(block, keepout, boxes)
+    check_chains(block)
+
+    print(f"{failures} of the floorplan and scan checks failed" if failures else "Floorplan and scan checks passed")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
