@@ -24,6 +24,10 @@ cases:
 
 # FUNCTION
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include flow/flow.mk
+
+# CHECKS ON THE PLACED DESIGN
+check-early: $(flow_build)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(flow_results)/3_place.odb --out build/signoff/early

@@ -62,9 +62,14 @@ check-place: $(flow_build)/place.done
 	    RUN_LOG_NAME_STEM=check_place_$$(basename $$sdc .sdc) || exit 1; \
 	done
 
+# The check must also reject a configuration that routes signals above Metal5.
 check-floorplan: $(flow_build)/place.done
 	python3 scripts/check_floorplan.py --config flow/config.mk \
 	  --synth $(flow_results)/1_synth.odb --placed $(flow_results)/3_place.odb
+	if python3 scripts/check_floorplan.py --config tests/cases/floorplan/wrong_layer.mk \
+	  --synth $(flow_results)/1_synth.odb --placed $(flow_results)/3_place.odb > $(flow_build)/check_floorplan_bad.log; then \
+	  echo "check_floorplan.py accepted tests/cases/floorplan/wrong_layer.mk"; exit 1; \
+	fi
 
 flow-always:
 

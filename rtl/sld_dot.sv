@@ -48,7 +48,7 @@ module sld_dot #(
   localparam logic [7:0] LAST_WORD = 8'd213;
 
   // RESET AND PHASE
-  logic reset_copy;
+  (* keep *) logic reset_copy;  // one copy per unit, placed with it
   logic phase_clk;
   logic [PHASE_BITS-1:0] phase;
   logic phase_take;

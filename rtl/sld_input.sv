@@ -62,7 +62,7 @@ module sld_input (
   } parser_state_t;
 
   // RESET COPY
-  logic reset_copy;
+  (* keep *) logic reset_copy;  // one copy per unit, placed with it
 
   always_ff @(posedge clk) begin
     reset_copy <= reset;

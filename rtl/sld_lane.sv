@@ -33,7 +33,7 @@ module sld_lane (
   localparam logic [901:0] WEIGHT = weight_table();
 
   // RESET AND CLOCK GATES
-  logic reset_copy;
+  (* keep *) logic reset_copy;  // one copy per unit, placed with it
   logic stage1_valid;
   logic stage2_valid;
   logic control_clk;

@@ -23,7 +23,7 @@ module sld_output (
 );
 
   // RESET COPY
-  logic reset_copy;
+  (* keep *) logic reset_copy;  // one copy per unit, placed with it
 
   always_ff @(posedge clk) begin
     reset_copy <= reset;

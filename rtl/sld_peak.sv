@@ -45,7 +45,7 @@ module sld_peak #(
   endfunction
 
   // RESET AND PHASE
-  logic                  reset_copy;
+  (* keep *) logic         reset_copy;  // one copy per unit, placed with it
   logic                  control_clk;
   logic [PHASE_BITS-1:0] phase;
   logic                  tree_valid;

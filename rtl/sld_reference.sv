@@ -34,7 +34,7 @@ module sld_reference #(
   localparam int BAND_WIDTH = 72;
 
   // RESET AND PHASE
-  logic                  reset_copy;
+  (* keep *) logic         reset_copy;  // one copy per unit, placed with it
   logic                  control_clk;
   logic [PHASE_BITS-1:0] phase;
   logic                  last_phase;

@@ -36,7 +36,7 @@ module sld_registers #(
   localparam logic [3:0] RESET_CONF_SHIFT = 4'd7;
 
   // RESET COPY
-  logic reset_copy;
+  (* keep *) logic reset_copy;  // one copy per unit, placed with it
 
   always_ff @(posedge clk) begin
     reset_copy <= reset;

@@ -83,7 +83,7 @@ module sld_window #(
   endfunction
 
   // RESET AND PHASE
-  logic reset_copy;
+  (* keep *) logic reset_copy;  // one copy per unit, placed with it
   logic phase_clk;
   logic [PHASE_BITS-1:0] phase;
   logic phase_read;
