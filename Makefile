@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/etamine_sld.toml
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all lint cases bench check-function ci signoff
+.PHONY: all lint cases check-function check-early check-reset-xprop check-scan
 
 all: place
 
@@ -46,3 +46,16 @@ check-reset-xprop: $(flow_build)/synth.done
 	vvp -n build/xprop/sim +no_reset > build/xprop/no_reset.log
 	grep -q "RESET XPROP FAIL" build/xprop/no_reset.log
 	grep "RESET XPROP PASS" build/xprop/reset.log
+
+# SCAN SHIFT
+# Every chain of the placed design is shifted in a cycle-based simulation. Both toy
+# netlists with a faulty chain must fail.
+check-scan: $(flow_build)/place.done
+	mkdir -p build/scan
+	$(PYTHON) scripts/scan_shift.py $(flow_results)/3_place.odb --work build/scan
+	$(PYTHON) scripts/scan_shift.py tests/cases/scan/good.v --chains 2
+	for case in inverted broken; do \
+	  if $(PYTHON) scripts/scan_shift.py tests/cases/scan/$$case.v --chains 2 > build/scan/$$case.log; then \
+	    echo "scan_shift.py accepted tests/cases/scan/$$case.v"; exit 1; \
+	  fi; \
+	done
