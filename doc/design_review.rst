@@ -4,7 +4,10 @@ Design review
 The plan was reviewed before design work by readers who had only the requirements and the
 plan. Each finding below has a failing case, worked through by hand, and names the test or
 run that covers it. Row R11 was found while deriving the ring's column lags, rows R12 to R14
-come from a second review of the plan, and row R15 was found by the ``packets`` run. Bench runs are named by their plusargs
+come from a second review of the plan, row R15 was found by the ``packets`` run, and rows
+R16 to R27 come from a review of the changed plan by a reader who saw only the requirements
+and the project's documents. Rows R16 to R20, R23 and R25 were already handled in the RTL
+when they were found, and the documents now state the rule. Bench runs are named by their plusargs
 (``+test=...``) and are listed in ``tb/README.rst``.
 
 .. list-table::
@@ -119,8 +122,8 @@ come from a second review of the plan, and row R15 was found by the ``packets`` 
        that open only at a later phase keep their state through BIST.
      - RTL respin
      - Both ``bist_en`` stages are ORed into the pipeline reset, which feeds the
-       ``s_axis_tready`` flop and every unit's reset copy. The BIST registers and stages are
-       reset only by ``rst_n``.
+       ``s_axis_tready`` flop and every unit's reset copy. The stages themselves have no
+       reset, so ``rst_n`` alone neither starts nor ends BIST.
      - ``bist`` (``s_axis_tready`` low throughout, frame after BIST against the model)
 
    * - R15
@@ -133,6 +136,67 @@ come from a second review of the plan, and row R15 was found by the ``packets`` 
        once in a slot without input, so the back finishes its row from the input already
        taken.
      - ``packets`` (two back-to-back reads between rows of a frame)
+
+   * - R16
+     - A frame of six rows or fewer is followed at once by the next frame. The back starts the short frame only when the row below it is final, which a merged row would provide, but the front may start the next frame only after the back has started the short one.
+     - RTL respin
+     - The front runs a drain row whenever the back has not started the frame that is ending, even with the next first pixel waiting.
+     - ``short_frames`` (frames of 1, 3 and 5 rows back to back)
+   * - R17
+     - A 20-row frame ends with a drain row and the next frame follows. The drain's ring row stays in the lead, so the back reads the next frame one row off.
+     - RTL respin
+     - The back skips the drain's ring row when it finishes a frame that ended with one, and takes its words out of the lead.
+     - ``drain``, ``short_frames``
+   * - R18
+     - A write raises ``MIN_DOTS`` between two frames. At the back's slot (0, 0) of the new frame the last two pixels of the old one are still in the lanes and would be judged with the new settings.
+     - RTL respin
+     - Each pixel takes its validity and confidence shift in its own slot and carries them down the pipeline.
+     - ``settings``
+   * - R19
+     - The output buffer fills at edge e and a word is accepted at edge e + 1. If the input skid were frozen by the stall, the word would be lost and the row would come up one pixel short.
+     - RTL respin
+     - The input skid buffer, its count and ``s_axis_tready`` run on through a stall.
+     - ``stall``
+   * - R20
+     - The output buffer empties after a row's last word, a response is admitted, and the next row's first word arrives in the same cycle: three words for two entries.
+     - RTL respin
+     - The response register is separate from the buffer, a started response goes first, and the depth word waits in the buffer.
+     - ``registers``, ``packets``
+   * - R21
+     - On a 2 x 2 plateau the rule as written makes the top-left pixel the center, while the specification named the bottom-right.
+     - wrong
+     - The specification now names the top-left corner. Model and RTL follow the rule.
+     - ``directed`` (plateaus against the model)
+   * - R22
+     - ``bist_en`` is first sampled at edge 1. The guard blocks edges 2 to 4, so an access at edge 4, as first specified, would be dropped.
+     - wrong
+     - The first BIST access reaches a macro at edge 5.
+     - ``bist``
+   * - R23
+     - Reads of macro 0 then macro 1 on consecutive edges. With the select taken when the data returns, the first read shows macro 1's data.
+     - minor
+     - The select travels with the read, and ``bist_dout`` loads only when read data returns.
+     - ``bist`` (all six macros read back to back)
+   * - R24
+     - A ``FRAME_COUNT`` read between rows while the back finishes the previous frame can return either count.
+     - minor
+     - The interface gives the bounds, and the bench checks them.
+     - ``registers``
+   * - R25
+     - The second beat of a reference word is accepted at edge 1 after ``rst_n`` falls, and the word can still reach the memory, which keeps its content through reset.
+     - minor
+     - Reference writes are masked by the pipeline reset, and the interface says that such a word may or may not be written.
+     - ``reset`` (reset during a reference load)
+   * - R26
+     - Row R14 said that the BIST stages are reset by ``rst_n``, while the specification gives them no reset.
+     - minor
+     - Row R14 corrected.
+     - review of the documents
+   * - R27
+     - The west column leaves about 341 um between the small macros, not 331, and the stall net runs about 2.8 mm, not 2.4.
+     - minor
+     - Figures recomputed from the final floorplan in the specification.
+     - ``check-floorplan``
 
 The review left these estimates unchanged, to be replaced by measured figures: the stall
 throughput with a two-entry output buffer (about 73% against the bar of 70%), the outline

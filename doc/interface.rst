@@ -223,8 +223,8 @@ A pixel ``c`` with difference ``v`` is a dot center when ``v > DOT_THRESHOLD`` a
 a local maximum of its 3x3 neighbourhood: greater than each of the four neighbours that come
 earlier in raster order (up-left, up, up-right, left) and not less than each of the four that
 come later (right, down-left, down, down-right). This gives exactly one center on a
-rectangular plateau, at its bottom-right corner. A plateau of another shape can give more
-than one center.
+rectangular plateau, at its top-left corner, the first of its pixels in raster order. A
+plateau of another shape can give more than one center.
 
 Each center marks one pixel, the one nearest the intensity-weighted centroid of its 3x3
 neighbourhood. With ``S`` the sum of the nine differences, ``Sx`` the sum of the differences
@@ -310,10 +310,15 @@ Registers
      - ``FRAME_COUNT``
      - read
      - 0
-     - Bits 15 to 0, frames whose last depth word has been issued to the output buffer
+     - Bits 15 to 0, frames whose last depth word had been issued to the output buffer when
+       the read was executed
 
 Unused bits read as 0. A read of another index returns 0. A write to a read-only or unused
-index has no effect.
+index has no effect. A read is executed when the input takes its header, in stream order.
+Because the back of the pipeline runs several rows behind the input, a ``FRAME_COUNT`` read
+between rows of a frame can return either count for a frame that is finishing at that time.
+It is never less than the frames completed on the output port before the header was taken,
+and never more than those completed before the response.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +374,8 @@ Reset
 reset one cycle later. Counting edge 1 as the first rising edge of ``clk`` that samples
 ``rst_n`` low:
 
-- Words accepted at edges 1 to 3 are discarded. At most three words are lost this way.
+- Words accepted at edges 1 to 3 are discarded. At most three words are lost this way. A
+  reference word whose second beat is among them may or may not be written.
 - ``s_axis_tready`` is low after edge 3 and stays low until the block leaves reset.
 - ``m_axis_tvalid`` is low after edge 3 and stays low until the block leaves reset. Words
   waiting in the output buffer are lost.
@@ -398,13 +404,14 @@ register is set, the pipeline is held in reset as after ``rst_n``, including
 ``s_axis_tready`` and the discard of the first packet after it ends. The macros allow no
 access at the edge before, at and after the one at which they take a new BIST enable, so no
 memory is accessed in those three cycles. Counting the first edge that samples ``bist_en``
-high as edge 1, the first BIST access reaches a macro at edge 4. ``rst_n`` alone does not
-end BIST, and ``test_mode`` must be static while BIST requests are given.
+high as edge 1, the first BIST access reaches a macro at edge 5, so the first request that
+takes effect is the one sampled at edge 4. ``rst_n`` alone does not end BIST, and
+``test_mode`` must be static while BIST requests are given.
 
 A BIST request (``bist_men``, ``bist_wen``, ``bist_ren``, address, data and mask) is sampled
 at a rising edge and reaches the macro at the next one. Counting the edge that samples a
-read request as edge 0, the data is on ``bist_dout`` after edge 3 and stays there until the
-next read data arrives. Read data does not depend on ``m_axis_tready``. Requests are
+read request as edge 0, the data of the macro that ``bist_sel`` selected with the request is
+on ``bist_dout`` after edge 3, and stays there until the next read data arrives. Read data does not depend on ``m_axis_tready``. Requests are
 accepted on every cycle.
 
 After BIST the reference pattern must be loaded again before the next frame. The difference

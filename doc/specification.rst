@@ -119,6 +119,13 @@ since that pixel's first slot judges column 639.
 A frame is closed by its last-row flag, by row 399, or by the first row of the next frame.
 In each case the extractor treats the last received row as row ``H - 1``.
 
+The extractor also runs a drain row when the next frame's first pixel is waiting but the back
+has not started the frame that is ending. For frames of six rows or fewer the back starts
+only after the row below the frame is final, and the front may not start the next frame
+before that, so a merged row would wait forever. When the back finishes a frame that ended
+with a drain row, it skips the drain's ring row and takes its words out of the lead, so the
+next frame's rows line up again.
+
 Window buffer
 ~~~~~~~~~~~~~
 
@@ -231,7 +238,10 @@ Frame settings
 The registers copy ``DOT_THRESHOLD``, ``MIN_DOTS`` and ``CONF_SHIFT`` into a frame set when
 the input accepts a first-row header. The dot extractor takes the frame set at the first
 pixel of its frame, and the peak unit takes ``MIN_DOTS`` and ``CONF_SHIFT`` from the dot
-extractor during the back's slot (0, 0) of the same frame. A frame's last row is judged
+extractor during the back's slot (0, 0) of the same frame. Each pixel takes its validity
+and confidence shift in its own slot and carries them down the pipeline, so the last pixels
+of a frame, still in the lanes during the next frame's slot (0, 0), keep their own
+settings. A frame's last row is judged
 during the next frame's row 0, after that frame's first pixel has loaded new settings, so
 the extractor keeps a second threshold that takes the frame's copy at every row start and
 therefore follows one row behind. Because the front starts a frame only after
@@ -246,6 +256,11 @@ two words. It freezes every pipeline register through its clock gate, every SRAM
 every phase counter in the next cycle. The output buffer and ``s_axis_tready`` run on
 through a stall. Clock gating carries the freeze, so no register has an enable multiplexer
 for it.
+
+The input skid buffer, its count and ``s_axis_tready`` also run on through a stall, so a
+word offered in the first stalled cycle is still taken. The response register of the output
+unit is separate from the two-entry buffer, and a response, once started, is sent before any
+depth word in the buffer. A depth word that arrives in the same cycle waits in the buffer.
 
 This is a single-cycle path from the east edge to every clock-gate enable on the die. Its
 budget is in the timing section.
@@ -374,3 +389,87 @@ cycle.
    * - ``*_read_data[63:0]``
      - dot, window, reference, BIST
      - The six read-data registers
+
+Floorplan
+---------
+
+The outline follows the synthesized area. The core is the standard-cell area of the
+synthesized netlist, buffers aside, plus 1.242 mm2 of macros, divided by the starting
+utilization of 52%, plus the 220 x 220 um keep-out, with the width 1.5 times the height.
+Buffers from synthesis are removed at the floorplan and rebuilt by repair, so they do not
+size the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - Logic area, first full synthesis (42,340 cells without buffers)
+     - 0.610 mm2
+   * - Macros, 4 x 784.48 x 336.46 um and 2 x 784.48 x 118.78 um
+     - 1.242 mm2
+   * - Core, (0.610 + 1.242) / 0.52 + 0.048
+     - 3.616 mm2, 2,327.52 x 1,553.58 um on whole sites and rows
+   * - Die, with the core margins of 10.08 and 11.34 um
+     - 2,347.68 x 1,576.26 um
+   * - Starting utilization
+     - 51.9%
+
+The outline is fixed at RTL freeze.
+
+The reference macros lie along the north and south edges, REF 0 and 2 in the west column and
+REF 1 and 3 in the middle column. The north row is placed R0 and the south row MX, so every
+reference macro's pins face the central band. The diff and map memories sit in the west column
+between REF 0 and REF 2, the diff memory with its pins facing south and the map memory with
+its pins facing north. The input, dot extractor and window buffer lie between them. A channel
+of at least 151 um between each reference macro and the small macro behind it holds that
+reference macro's read-data registers, and its nets leave through the channel's east opening.
+The west column stacks 2 x 336.5 + 2 x 118.8 um of macros and two channels, which leaves 331
+um for the logic between the small macros. The band and the lanes fill the middle column
+between REF 1 and REF 3 and run east south of the keep-out. The north row ends 497 um west of
+the keep-out.
+
+Input stream pins are on the west edge, output stream pins on the east edge below the
+keep-out, and clock, reset, scan, test and BIST pins on the south edge east of the south
+macro row. The keep-out carries a placement blockage, no rows, and a routing blockage on every
+layer, so the power grid stays out of it too.
+
+Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps across the
+macros' Metal4 supply pins and TopMetal1 straps, which are the block's supply pins. TopMetal2
+belongs to the chip and is not used.
+
+Scan chains are stitched by location after global placement, eight chains of 642 or 643
+flip-flops. Both synchronizer flip-flops are left out of scan, so no chain ends on the first
+stage.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with a 5% late derate and 0.3 ns of setup
+uncertainty. The SRAM figures come from the kit's Liberty views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Path
+     - Budget
+   * - Reference read to its read-data register
+     - 7.35 ns clock-to-output, 7.72 ns with derate. With setup and uncertainty about 1.4 ns
+       is left for the wire, so the registers sit at the pins
+   * - Diff and map read
+     - 5.22 ns clock-to-output, about 3.8 ns spare
+   * - Stall to clock-gate enables
+     - The stall is a flop output in the output unit at the east edge. The net runs about
+       2.4 mm to some 150 gate enables, and a gate needs its enable earlier than a flop needs
+       its data, so 7 ns are budgeted for wire, buffers and logic
+   * - Lane popcount, weight and product
+     - An 81-bit popcount is about ten adder levels, near 6 ns, so popcount, weight and product
+       are separate stages
+   * - Port paths
+     - 4.4 ns at the input stream and 4.9 ns at the output stream leave about 4.5 ns from pin
+       to the first register, which is the only logic between them
+
+Placed timing at the slow corner, with scan flip-flops, clock gates, derate and uncertainty,
+must be within 5% of the period (WNS no worse than -0.49 ns) before routing starts.
