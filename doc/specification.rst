@@ -208,12 +208,21 @@ from columns ``k`` to ``k + 8`` of the selection. The selection for group ``p`` 
 at the end of phase ``p - 1`` (group 0 at the end of the previous slot), and the lanes score
 it in phase ``p``, while the query window of the same slot is still in place.
 
+The selection is registered in one copy for each group of four lanes. Copy ``g`` holds columns
+``4g`` to ``4g + 11`` of the selection, has its own clock gate and is kept apart in synthesis so
+that it can be placed at its group. The bit of the current word that enters the band is picked
+by a 64:1 multiplexer and registered at the end of phase ``P - 2``. The choice of word, the row
+mask and the rotation by ``y mod 4`` follow that register, because the last read of a fetch can
+land at that same edge.
+
 Correlation lanes
 ~~~~~~~~~~~~~~~~~
 
-A lane computes ``popcount(Q AND R)`` and ``n = popcount(R)`` in its first stage, the weight
-``W(n)`` from a table of 82 entries in its second, and the 14-bit product in its third. An
-81-bit popcount alone is about ten adder levels, so the three steps are separate stages.
+A lane counts ``popcount(Q AND R)`` and ``popcount(R)`` over each group of three rows in its
+first stage. In its second it adds the three counts of each and reads ``W(n)`` from a table of
+82 entries, and in its third it forms the 14-bit product. An 81-bit popcount alone is about ten
+adder levels, so it is split across the first two stages. ``lane_score`` of group ``p`` is
+valid in phase ``p + 3``, and the depth word is pushed in cycle ``P + 7`` of its slot.
 
 Peak and subpixel
 ~~~~~~~~~~~~~~~~~
@@ -356,10 +365,11 @@ cycle.
      - Query window of the current slot, bit ``9 r + c`` for column ``x - 4 + c`` and row
        ``y - 4 + r``, one copy for each group of four lanes. Count copy ``GROUPS`` goes to
        the peak
-   * - ``select_columns[8:0][LANES+7:0]``, ``select_valid``
+   * - ``select_columns[GROUPS-1:0][8:0][11:0]``, ``select_valid``
      - reference, lanes
-     - Band columns of the current phase group: bit ``j`` of row ``r`` is reference column
-       ``x + 4 - (LANES * p + j)`` of row ``y - 4 + r``
+     - Band columns of the current phase group, one copy for each group of four lanes: bit
+       ``j`` of row ``r`` of copy ``g`` is reference column ``x + 4 - (LANES * p + 4g + j)`` of
+       row ``y - 4 + r``
    * - ``lane_score[13:0]``, ``lane_valid``
      - each lane, peak
      - Score of disparity ``LANES * p + k`` for the lane's group ``p``, in group order

@@ -37,7 +37,6 @@ module etamine_sld #(
 );
 
   localparam int GROUPS = LANES / 4;
-  localparam int SELECT_WIDTH = LANES + 8;
 
   // RESET
   logic reset_sync;
@@ -90,7 +89,7 @@ module etamine_sld #(
   logic [GROUPS-1:0][80:0] query_window;
   logic [GROUPS:0][6:0] query_count;
 
-  logic [8:0][SELECT_WIDTH-1:0] select_columns;
+  logic [GROUPS-1:0][8:0][11:0] select_columns;
   logic        select_valid;
   logic [LANES-1:0][13:0] lane_score;
   logic [LANES-1:0] lane_valid;
@@ -290,7 +289,7 @@ module etamine_sld #(
     logic [8:0][8:0] reference_slice;
 
     for (genvar row = 0; row < 9; row++) begin : g_row
-      assign reference_slice[row] = select_columns[row][lane +: 9];
+      assign reference_slice[row] = select_columns[lane / 4][row][lane % 4 +: 9];
     end
 
     sld_lane u_lane (

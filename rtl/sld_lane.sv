@@ -59,10 +59,12 @@ module sld_lane (
 
   // MATCH AND DOT COUNTS
   // Selection bit 8 - c of a row is reference column x - d - 4 + c, the column of query bit c.
-  logic [80:0] reference_bits;
-  logic [80:0] match_bits;
-  logic [6:0]  match_count;
-  logic [6:0]  dot_count;
+  // Stage 1 counts each group of three rows, which keeps the AND and a 27-bit count in one
+  // cycle. Stage 2 adds the three counts in front of the weight table.
+  logic [80:0]     reference_bits;
+  logic [80:0]     match_bits;
+  logic [2:0][4:0] match_partial;
+  logic [2:0][4:0] dot_partial;
 
   for (genvar row = 0; row < 9; row++) begin : g_row
     for (genvar column = 0; column < 9; column++) begin : g_column
@@ -73,19 +75,24 @@ module sld_lane (
   assign match_bits = query_window & reference_bits;
 
   always_comb begin
-    match_count = '0;
-    dot_count = '0;
-    for (int bit_index = 0; bit_index < 81; bit_index++) begin
-      match_count += 7'(match_bits[bit_index]);
-      dot_count += 7'(reference_bits[bit_index]);
+    match_partial = '0;
+    dot_partial = '0;
+    for (int part = 0; part < 3; part++) begin
+      for (int bit_index = 0; bit_index < 27; bit_index++) begin
+        match_partial[part] += 5'(match_bits[27 * part + bit_index]);
+        dot_partial[part] += 5'(reference_bits[27 * part + bit_index]);
+      end
     end
   end
 
   // PIPELINE
-  logic [6:0]  stage1_match;
-  logic [6:0]  stage1_dots;
-  logic [6:0]  stage2_match;
-  logic [10:0] stage2_weight;
+  logic [2:0][4:0] stage1_match;
+  logic [2:0][4:0] stage1_dots;
+  logic [6:0]      dot_count;
+  logic [6:0]      stage2_match;
+  logic [10:0]     stage2_weight;
+
+  assign dot_count = 7'(stage1_dots[0]) + 7'(stage1_dots[1]) + 7'(stage1_dots[2]);
 
   always_ff @(posedge control_clk) begin
     if (reset_copy) begin
@@ -101,10 +108,10 @@ module sld_lane (
 
   // The score never exceeds 9216 because the match count is at most the dot count.
   always_ff @(posedge data_clk) begin
-    stage1_match <= match_count;
-    stage1_dots <= dot_count;
-    stage2_match <= stage1_match;
-    stage2_weight <= WEIGHT[11 * stage1_dots +: 11];
+    stage1_match <= match_partial;
+    stage1_dots <= dot_partial;
+    stage2_match <= 7'(stage1_match[0]) + 7'(stage1_match[1]) + 7'(stage1_match[2]);
+    stage2_weight <= WEIGHT[11 * dot_count +: 11];
     lane_score <= 14'(stage2_match * stage2_weight);
   end
 

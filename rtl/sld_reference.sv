@@ -14,7 +14,7 @@ module sld_reference #(
   input  logic        reference_write,
   input  logic [11:0] reference_index,
   input  logic [63:0] reference_data,
-  output logic [8:0][LANES+7:0] select_columns,
+  output logic [LANES/4-1:0][8:0][11:0] select_columns,
   output logic        select_valid,
   input  logic        macro_bist_enable,
   input  logic [3:0]  macro_bist_memory_enable,
@@ -30,6 +30,7 @@ module sld_reference #(
 
   localparam int P = 64 / LANES;
   localparam int PHASE_BITS = $clog2(P);
+  localparam int GROUPS = LANES / 4;
   localparam int SELECT_WIDTH = LANES + 8;
   localparam int BAND_WIDTH = 72;
 
@@ -401,14 +402,29 @@ module sld_reference #(
   // the first pixel of a row. Columns past 639 enter as zero.
   logic [8:0]                  entering_bit;
   logic [44:0]                 start_bits;
+  logic                        column_clk;
   logic [8:0][BAND_WIDTH-1:0]  band;
   logic [8:0][BAND_WIDTH-1:0]  band_next;
+
+  // The bit of the current word is registered at the end of phase P - 2, which takes the
+  // 64:1 multiplexer out of the band and select paths. The current word changes only at a
+  // band shift and the column only at the end of phase 0, so the bit is the one that the
+  // shift at the end of phase P - 1 needs. This relies on P being at least 3.
+  sld_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (((phase == PHASE_BITS'(P - 2)) & ~stall) | reset_copy),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
 
   for (genvar word_slot = 0; word_slot < 9; word_slot++) begin : g_word_slot
     logic column_bit;
     logic shifted_bit;
 
-    assign column_bit = current_word[word_slot][upcoming_column] & ~upcoming_end;
+    always_ff @(posedge column_clk) begin
+      column_bit <= current_word[word_slot][upcoming_column] & ~upcoming_end;
+    end
+
     assign shifted_bit = upcoming_boundary ? next_word[word_slot][0] : column_bit;
     assign entering_bit[word_slot] = (upcoming_row_start ? next_word[word_slot][4] : shifted_bit) & next_ok[word_slot];
     assign start_bits[5 * word_slot +: 5] = next_word[word_slot][4:0] & {5{next_ok[word_slot]}};
@@ -460,7 +476,6 @@ module sld_reference #(
   // The selection for phase p + 1 is registered at the end of phase p, and group 0 of the
   // entering pixel comes from the band input at the end of phase P - 1.
   logic [8:0][SELECT_WIDTH-1:0] select_next;
-  logic                         select_clk;
 
   for (genvar row = 0; row < 9; row++) begin : g_select_row
     logic [P-1:0][SELECT_WIDTH-1:0] group_columns;
@@ -474,15 +489,26 @@ module sld_reference #(
     assign select_next[row] = group_columns[PHASE_BITS'(phase + 1'b1)];
   end
 
-  sld_clock_gate u_select_gate (
-    .clk         (clk),
-    .enable      ((select_valid_next & ~stall) | reset_copy),
-    .test_enable (scan_en),
-    .gated_clk   (select_clk)
-  );
+  // One copy per group of four lanes, with the 12 columns that its lanes read, each behind
+  // its own gate so that it can be placed at its group.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_copy
+    logic copy_clk;
+    (* keep *) logic [8:0][11:0] select_copy;
 
-  always_ff @(posedge select_clk) begin
-    select_columns <= select_next;
+    sld_clock_gate u_copy_gate (
+      .clk         (clk),
+      .enable      ((select_valid_next & ~stall) | reset_copy),
+      .test_enable (scan_en),
+      .gated_clk   (copy_clk)
+    );
+
+    for (genvar row = 0; row < 9; row++) begin : g_copy_row
+      always_ff @(posedge copy_clk) begin
+        select_copy[row] <= select_next[row][4 * group +: 12];
+      end
+    end
+
+    assign select_columns[group] = select_copy;
   end
 
   // CHECKS
