@@ -101,6 +101,40 @@ def scene(rng, pattern, height=HEIGHT, **options):
     return render(rng, pattern, disparity, fraction, height, **options)
 
 
+def packed_window(difference, y, x, peak=300, inner=400, flank=10):
+    """Differences that mark 32 pixels of the 9x9 window around (y, x).
+
+    Centers never touch, so a window holds at most 36 marks. Here 16 centers inside the window
+    stay in place, and 16 just outside it are pulled one pixel inward by a neighbour of equal or
+    nearly equal value.
+    """
+    for row in (-3, -1, 1, 3):
+        for column in (-3, -1, 1, 3):
+            difference[y + row, x + column] = inner
+    for step in (-4, -2, 0, 2, 4):
+        difference[y - 4, x + step] = difference[y + 4, x + step] = flank
+        difference[y + step, x - 4] = difference[y + step, x + 4] = flank
+    for step in (-3, -1, 1, 3):
+        difference[y - 5, x + step] = difference[y - 4, x + step] = peak
+        difference[y + 5, x + step] = peak
+        difference[y + 4, x + step] = peak - 1
+        difference[y + step, x - 5] = difference[y + step, x - 4] = peak
+        difference[y + step, x + 5] = peak
+        difference[y + step, x + 4] = peak - 1
+
+
+def packed_group(difference, y, x, peak=300, inner=400, flank=10):
+    """Differences that mark 16 of the 27 pixels in rows y to y + 2, columns x - 4 to x + 4."""
+    for step in (-4, -2, 0, 2, 4):
+        difference[y - 1, x + step] = difference[y, x + step] = peak
+        difference[y + 3, x + step] = peak
+        difference[y + 2, x + step] = peak - 1
+    for step in (-3, -1, 1, 3):
+        difference[y, x + step] = difference[y + 2, x + step] = flank
+    for step in (-5, -3, -1, 1, 3, 5):
+        difference[y + 1, x + step] = inner
+
+
 def pixel_words(rng, on, off, junk=False):
     words = on | off << 16
     if junk:
@@ -254,6 +288,39 @@ def spot_check(case, count=10):
             if direct != frame["depth"][y, x]:
                 raise AssertionError(f"{case.name}: model mismatch at ({x}, {y}): "
                                      f"{frame['depth'][y, x]:#06x} against {direct:#06x}")
+
+
+def group_counts(marks, reference):
+    """Reference and match dot counts of the three-row groups of every window, as [64, 3, H, 640]."""
+    height = marks.shape[0]
+    size = 2 * model.RADIUS + 1
+    left = model.DISPARITIES - 1
+
+    # padded row p is frame row p - 4, query column j is frame column j - 4
+    band = np.zeros((height + size - 1, left + model.WIDTH + size - 1), dtype=np.int64)
+    start = left + model.RADIUS
+    for row in range(min(height + model.RADIUS, model.REFERENCE_ROWS)):
+        band[row + model.RADIUS, start:start + model.WIDTH] = reference[row]
+    query = np.zeros((height + size - 1, model.WIDTH + size - 1), dtype=np.int64)
+    query[model.RADIUS:model.RADIUS + height, model.RADIUS:model.RADIUS + model.WIDTH] = marks
+
+    def sums(image):
+        total = np.zeros((image.shape[0] + 1, image.shape[1] + 1), dtype=np.int64)
+        total[1:, 1:] = image.cumsum(axis=0).cumsum(axis=1)
+        groups = []
+        for group in range(3):
+            top, bottom = 3 * group, 3 * group + 3
+            rows = total[bottom:bottom + height] - total[top:top + height]
+            groups.append(rows[:, size:size + model.WIDTH] - rows[:, :model.WIDTH])
+        return np.stack(groups)
+
+    dots = np.zeros((model.DISPARITIES, 3, height, model.WIDTH), dtype=np.int64)
+    matches = np.zeros_like(dots)
+    for disparity in range(model.DISPARITIES):
+        shifted = band[:, left - disparity:left - disparity + query.shape[1]]
+        dots[disparity] = sums(shifted)
+        matches[disparity] = sums(shifted * query)
+    return dots, matches
 
 
 def frame_detail(frame):
@@ -595,6 +662,33 @@ def directed():
     case.write(model.CONF_SHIFT, 15)
     case.frame(pixel_words(rng, on, off))
 
+    # dense reference: full blocks and long runs of dots
+    dense = dot_pattern(rng)
+    dense[1:12, 50:90] = 1
+    dense[8:16, 300:340] = 1
+    dense[0, 380:520] = 1
+    dense[13, 150:420] = 1
+    dense[14, 180:300] = 1
+    dense[3:10, 440:500:2] = 1
+    case.load_pattern(dense)
+
+    # packed marks and a lattice of single dots, matched by the blocks and stripes
+    disparity, fraction = disparity_field(rng)
+    on, off = render(rng, dense, disparity, fraction)
+    difference = np.zeros_like(on)
+    packed_window(difference, 6, 100)
+    packed_group(difference, 4, 125)
+    packed_group(difference, 8, 350)
+    for row in range(0, HEIGHT, 2):
+        difference[row, 460:540:2] = 250
+    for start, end in ((92, 134), (342, 360), (458, 542)):
+        on[:, start:end] = off[:, start:end] + difference[:, start:end]
+    on = np.clip(on, 0, 1023)
+    case.write(model.DOT_THRESHOLD, 100)
+    case.write(model.MIN_DOTS, 1)
+    case.write(model.CONF_SHIFT, 6)
+    case.frame(pixel_words(rng, on, off))
+
     # highest threshold: no dots at all
     case.write(model.DOT_THRESHOLD, 1023)
     case.write(model.MIN_DOTS, 1)
@@ -611,7 +705,7 @@ def directed():
 
 def check_directed(case):
     details = [frame_detail(frame) for frame in case.decoder.frames]
-    first, edge, noisy, empty = details
+    first, edge, noisy, dense, empty = details
     settings = [frame["settings"] for frame in case.decoder.frames]
 
     def valid_at(detail, condition):
@@ -623,6 +717,12 @@ def check_directed(case):
     for detail in details[:3]:
         offsets |= set(np.unique(detail["offset"][detail["valid"] & (detail["best"] > 0)]).tolist())
     columns = np.arange(model.WIDTH)[None, :]
+
+    # lane counts of the dense frame, on valid pixels only
+    dots, matches = (counts * dense["valid"] for counts in
+                     group_counts(dense["marks"], case.decoder.frames[3]["reference"]))
+    windows = dict(reference=dots.sum(axis=1), match=matches.sum(axis=1))
+
     near = [
         ("ties", int(ties)),
         ("valid at d = 0", valid_at(first, first["best"] == 0)),
@@ -646,6 +746,10 @@ def check_directed(case):
         ("last pixel at d = 62", int(edge["valid"][-1, -1] and edge["best"][-1, -1] == 62)),
         ("valid with q = 0", valid_at(noisy, noisy["query_count"] == 0)),
         ("dots in empty frame", int(empty["marks"].sum())),
+        ("reference group count 27", int(np.count_nonzero(dots == 27))),
+        ("reference count 81", int(np.count_nonzero(windows["reference"] == 81))),
+        ("match group count 16", int(np.count_nonzero(matches >= 16))),
+        ("match count 32", int(np.count_nonzero(windows["match"] >= 32))),
         ("offsets", sorted(offsets)),
     ]
     for name, value in near:
@@ -654,9 +758,25 @@ def check_directed(case):
     for name, value in near:
         if name != "offsets" and (value == 0) != (name in expect_zero):
             raise AssertionError(f"directed case lacks {name}: {value}")
+
+    # Every bit of every lane count must be set somewhere. The match count stops at bit 5,
+    # because a query window holds at most 36 marks.
+    fields = [("reference group", dots, 5), ("match group", matches, 5),
+              ("reference window", windows["reference"], 7), ("match window", windows["match"], 6)]
+    unset = [f"{name} bit {bit}" for name, counts, width in fields for bit in range(width)
+             if not np.any(counts >> bit & 1)]
+    if unset:
+        raise AssertionError(f"directed case never sets {', '.join(unset)}")
     # -4 would need sL >= s0, which the lowest-disparity tie rule excludes
     if offsets != set(range(-3, 5)):
         raise AssertionError(f"directed case lacks offsets: {sorted(offsets)}")
+
+
+def isolated_dots(on, off, rows, columns, dots):
+    """Clears an area of the difference image and puts single-pixel dots into it."""
+    on[rows, columns] = off[rows, columns]
+    for y, x in dots:
+        on[y, x] = min(off[y, x] + 400, 1023)
 
 
 def settings():
@@ -666,8 +786,13 @@ def settings():
     case.dummy()
     case.load_pattern(old)
     case.read(model.ID)
+    case.write(model.MIN_DOTS, 3)
+    case.write(model.CONF_SHIFT, 6)
 
+    # frame A, with q = 5 at column 638 and q = 3 at column 639 of its last row
     on, off = scene(case.rng, old)
+    isolated_dots(on, off, slice(6, HEIGHT), slice(630, model.WIDTH),
+                  ((9, 634), (11, 634), (7, 636), (9, 638), (11, 639)))
     words = pixel_words(case.rng, on, off)
     for y in range(HEIGHT):
         case.row(words[y], y, first=y == 0, last=y == HEIGHT - 1)
@@ -675,6 +800,18 @@ def settings():
             case.write(model.CONF_SHIFT, 5)
             case.write(model.MIN_DOTS, 5)
 
+    # B's settings would clear column 639 of A's last row and change the confidence at column
+    # 638. Frame B follows the writes at once.
+    boundary = len(case.inputs)
+    case.write(model.MIN_DOTS, 4)
+    case.write(model.CONF_SHIFT, 2)
+    gap = case.inputs[boundary:]
+    on, off = scene(case.rng, old)
+    isolated_dots(on, off, slice(0, 6), slice(0, 8),
+                  ((0, 0), (0, 3), (2, 1), (2, 4), (4, 0), (4, 3)))
+    case.frame(pixel_words(case.rng, on, off))
+
+    # new reference and settings after frame B
     case.write(model.MIN_DOTS, 6)
     case.write(model.DOT_THRESHOLD, 150)
     case.load_pattern(new)
@@ -684,7 +821,45 @@ def settings():
         case.read(index)
     case.drain()
     case.read(model.FRAME_COUNT)
+    check_settings(case, gap)
     return case
+
+
+def check_settings(case, gap):
+    frame_a, frame_b = case.decoder.frames[:2]
+    a, b = frame_a["settings"], frame_b["settings"]
+    if len(gap) != 4 or any(line >> 36 != IN_WORD for line in gap):
+        raise AssertionError("settings case: more than two writes between frames A and B")
+
+    def words(frame, settings, columns):
+        depth = model.decode_frame(frame["on"], frame["off"], frame["reference"], settings)
+        return depth[-1 if frame is frame_a else 0, columns]
+
+    end_of_a = slice(638, 640)
+    own = words(frame_a, a, end_of_a)
+    mixed = {
+        "B's settings": b,
+        "B's MIN_DOTS": model.Settings(a.threshold, b.min_dots, a.conf_shift),
+        "B's CONF_SHIFT": model.Settings(a.threshold, a.min_dots, b.conf_shift),
+    }
+    mixed = {name: words(frame_a, settings, end_of_a) for name, settings in mixed.items()}
+    start_of_b = slice(0, 2)
+    first = words(frame_b, b, start_of_b)
+    first_mixed = words(frame_b, a, start_of_b)
+    print(f"  end of A: {own[0]:#06x} {own[1]:#06x}")
+    for name, pair in mixed.items():
+        print(f"  end of A with {name}: {pair[0]:#06x} {pair[1]:#06x}")
+    print(f"  start of B: {first[0]:#06x} {first[1]:#06x}")
+    print(f"  start of B with A's settings: {first_mixed[0]:#06x} {first_mixed[1]:#06x}")
+
+    if not all(own >> 15):
+        raise AssertionError("settings case: the last pixels of A are not valid")
+    if mixed["B's MIN_DOTS"][1] != 0 or not mixed["B's MIN_DOTS"][0] >> 15:
+        raise AssertionError("settings case: B's MIN_DOTS must clear column 639 of A and keep 638")
+    if mixed["B's CONF_SHIFT"][0] == own[0] or mixed["B's settings"][0] == own[0]:
+        raise AssertionError("settings case: B's CONF_SHIFT leaves column 638 of A unchanged")
+    if not all(first >> 15) or np.any(first_mixed == first):
+        raise AssertionError("settings case: A's settings leave the first pixels of B unchanged")
 
 
 def short_frames():
