@@ -18,6 +18,12 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ports.sdc
 
+# DESIGN RULES
+# The kit allows 2.5 ns of slew and 0.3 pF on every cell, so repair_design would drive long
+# nets with chains of sg13g2_buf_1. The flow holds slews to 0.75 ns, which sizes its buffers
+# to their loads. Sign-off keeps the kit's limits.
+set_max_transition 0.75 [current_design]
+
 # RESET
 # rst_n is asynchronous into the synchronizer, so its path is bounded to one period
 # without clock latency. Hold stays checked, so that repair also serves the test modes,

@@ -59,6 +59,10 @@ export GPL_TIMING_DRIVEN             = 0
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PLACE_DENSITY                 = 0.45
 
+# Setup is repaired after detailed placement with this margin, because global routing
+# costs about 0.6 ns here.
+export PLACE_SETUP_MARGIN            = 0.3
+
 # CLOCK TREE
 # The SDC is read again once the tree is built, so that port budgets follow it.
 export FLOW_SDC_FILE          = $(SDC_FILE)

@@ -10,19 +10,24 @@ import sys
 # 4 x 784.48 x 336.46 + 2 x 784.48 x 118.78 = 1.242 mm2 of macros, the core is
 # (0.609 + 1.242) / 0.52 + 0.048 = 3.608 mm2. At 1.5:1 in whole sites and rows that is
 # 2,326.6 x 1,553.6 um, and utilization comes to 51.9%.
-# The west column stacks 2 x 336.5 + 2 x 118.8 um of macros and two channels of
-# 151.2 um, which leaves 331 um between the diff and map memories. REF 1 and 3 leave
-# 877 um for the band and lanes, and the north row ends 497 um west of the keep-out.
+# The west column stacks 2 x 336.5 + 2 x 118.8 um of macros. The global router sees every
+# macro as blocked from Metal2 to Metal5, so the three openings between them are reached
+# only from the corridor, through about 20 horizontal tracks per 7.2 um gcell row. Their
+# heights come from the global routes of the first placements: 146 um under REF 0, 166 um
+# over REF 2 and 335 um for the logic between the diff and map memories, after row
+# snapping. REF 1 and 3 leave 884 um for the band and lanes, and with the 150 um corridor
+# the north row ends 398 um west of the keep-out.
 UTILIZATION = 0.52         # cells and macros over the core less the keep-out
 ASPECT = 1.5               # width over height
 KEEPOUT = 220.0            # square at the north-east corner of the core
-CHANNEL = 150.0            # between a reference macro and the small macro behind it
-COLUMN_GAP = 40.0          # between the west and middle macro columns
+CHANNELS = {"north": 140.0, "south": 160.0}  # under REF 0 and over REF 2
+COLUMN_GAP = 150.0         # routing corridor between the west and middle macro columns
 MARGIN_X = 10.08           # core to die, whole sites and 0.48 um tracks
 MARGIN_Y = 11.34           # core to die, whole rows and 0.42 um tracks
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 PIN_CLEARANCE = 20.0       # pin regions stop short of macros, corners and the keep-out
+CAPTURE_ROWS = 8           # rows along a reference macro's pins left open in its channel
 
 # The reference macros sit in the north and south rows with their pins facing the
 # centre. The diff and map memories sit in the west column between them.
@@ -114,7 +119,7 @@ def place_macros(core, sizes, masters_of):
     x0, y0, x1, y1 = core
     west_width = max(sizes[masters_of[m["name"]]][0] for m in MACROS if m["column"] == "west")
     columns = {"west": x0, "middle": x0 + snap(west_width + COLUMN_GAP, SITE_WIDTH, +1)}
-    channel = snap(CHANNEL, ROW_HEIGHT, +1)
+    channels = {row: snap(height, ROW_HEIGHT, +1) for row, height in CHANNELS.items()}
 
     # Origins sit on the row grid, so channels hold whole rows and are at least as high
     # as planned.
@@ -129,14 +134,14 @@ def place_macros(core, sizes, masters_of):
         elif macro["row"] == "south":
             y = y0
         elif macro["row"] == "below_north":
-            y = on_rows(placed[(macro["column"], "north")]["y"] - channel - height, -1)
+            y = on_rows(placed[(macro["column"], "north")]["y"] - channels["north"] - height, -1)
         else:
             reference = placed[(macro["column"], "south")]
-            y = on_rows(reference["y"] + reference["height"] + channel, +1)
+            y = on_rows(reference["y"] + reference["height"] + channels["south"], +1)
         placed[(macro["column"], macro["row"])] = dict(
             macro, master=masters_of[macro["name"]], x=round(columns[macro["column"]], 3), y=round(y, 3),
             width=width, height=height)
-    return list(placed.values()), channel
+    return list(placed.values()), channels
 
 
 def main():
@@ -167,7 +172,7 @@ def main():
         if len(found) != 1:
             sys.exit(f"floorplan.py: no single SRAM instance under {macro['name']}")
         masters_of[macro["name"]] = found[0]
-    macros, channel = place_macros(core, sizes, masters_of)
+    macros, channels = place_macros(core, sizes, masters_of)
 
     by_name = {m["name"]: m for m in macros}
     diff = by_name["u_dot.u_diff_mem"]
@@ -194,14 +199,28 @@ def main():
     for region in pins:
         region["range"] = [round(value, 3) for value in region["range"]]
 
+    # CHANNEL BLOCKAGES
+    # The router sees every macro as blocked from Metal2 to Metal5, so a channel is reached
+    # only through its east mouth. Soft blockages keep the global placer out of each channel
+    # except for a strip along the reference macro's pins, which holds its capture registers.
+    strip = CAPTURE_ROWS * ROW_HEIGHT
+    north, south = by_name["u_reference.u_ref_mem_0"], by_name["u_reference.u_ref_mem_2"]
+    west_end = south["x"] + south["width"]
+    soft_blockages = [
+        [south["x"], south["y"] + south["height"] + strip, west_end, map_memory["y"]],
+        [north["x"], diff["y"] + diff["height"], west_end, north["y"] - strip],
+    ]
+    soft_blockages = [[round(value, 3) for value in box] for box in soft_blockages]
+
     plan = {
-        "sizing": dict(sizing, channel_um=channel, keepout_um=KEEPOUT, margin_um=[MARGIN_X, MARGIN_Y],
+        "sizing": dict(sizing, channels_um=channels, keepout_um=KEEPOUT, margin_um=[MARGIN_X, MARGIN_Y],
                        target_utilization=UTILIZATION, aspect=ASPECT),
         "die": die,
         "core": core,
         "keepout": keepout,
         "macros": macros,
         "pins": pins,
+        "soft_blockages": soft_blockages,
     }
     with open(args.output, "w") as output:
         json.dump(plan, output, indent=2)

@@ -2,6 +2,7 @@ flow_default_goal := $(.DEFAULT_GOAL)
 
 flow_build    := build/flow
 flow_results  := $(flow_build)/results/ihp-sg13g2/etamine_sld/base
+flow_reports  := $(flow_build)/reports/ihp-sg13g2/etamine_sld/base
 flow_verilog  ?= $(sort $(wildcard rtl/*.sv))
 flow_threads  := 8
 flow_orfs      = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -49,10 +50,22 @@ $(flow_build)/place.done: $(flow_build)/place.hash
 	$(flow_orfs) do-place
 	touch $@
 
-.PHONY: synth floorplan place check-place check-floorplan flow-always
+.PHONY: synth floorplan place groute picture check-place check-floorplan flow-always
 synth: $(flow_build)/synth.done
 floorplan: $(flow_build)/floorplan.done
 place: $(flow_build)/place.done
+
+# GLOBAL ROUTE TRIAL
+# Routes the placed design globally and saves it as 3_groute.odb, with the overflow and
+# route-estimated timing in 3_groute.rpt.
+groute: $(flow_build)/place.done
+	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/groute.tcl RUN_LOG_NAME_STEM=3_groute
+	python3 flow/picture.py --odb $(flow_results)/3_groute.odb --width 1200 \
+	  --congestion $(flow_reports)/3_groute_congestion.rpt --output $(flow_build)/congestion.png
+
+# PICTURES
+picture: $(flow_build)/place.done
+	python3 flow/picture.py --odb $(flow_results)/3_place.odb --width 1200 --output $(flow_build)/placement.png
 
 # CHECKS
 # Each SDC is read into a session of its own, with warnings fatal.

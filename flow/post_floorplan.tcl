@@ -40,3 +40,10 @@ foreach layer [$tech getLayers] {
     [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
     [expr {round($die_right * $dbu)}] [expr {round($die_top * $dbu)}]
 }
+
+# CHANNEL BLOCKAGES
+foreach box [dict get $plan soft_blockages] {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+  set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
+  $blockage setSoft
+}

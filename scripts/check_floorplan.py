@@ -17,7 +17,8 @@ except ImportError:
 # TARGETS
 UTILIZATION = (0.51, 0.53)
 KEEPOUT = 220.0
-CHANNEL = (135.0, 165.0)
+CHANNELS = {"REF 0 to diff": (140.0, 155.0), "map to REF 2": (160.0, 175.0)}
+CORRIDOR = (145.0, 160.0)
 CHAINS = 8
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_PIN_LAYER = "TopMetal1"
@@ -203,10 +204,14 @@ def check_macros(block, keepout):
            f"{map_orient} at x = {memory[0]:.2f}")
     report(memory[3] < diff[1], "map memory below the diff memory, logic between them",
            f"gap {diff[1] - memory[3]:.2f} um")
-    north_channel = boxes["REF 0"][0][1] - diff[3]
-    south_channel = memory[1] - boxes["REF 2"][0][3]
-    for label, channel in (("REF 0 to diff", north_channel), ("map to REF 2", south_channel)):
-        report(CHANNEL[0] <= channel <= CHANNEL[1], f"channel {label} about 150 um high", f"{channel:.2f} um")
+    heights = {"REF 0 to diff": boxes["REF 0"][0][1] - diff[3], "map to REF 2": memory[1] - boxes["REF 2"][0][3]}
+    for label, height in heights.items():
+        low, high = CHANNELS[label]
+        report(low <= height <= high, f"channel {label} {low:.0f} to {high:.0f} um high", f"{height:.2f} um")
+    for west, middle in (("REF 0", "REF 1"), ("REF 2", "REF 3")):
+        width = boxes[middle][0][0] - boxes[west][0][2]
+        report(CORRIDOR[0] <= width <= CORRIDOR[1],
+               f"corridor {CORRIDOR[0]:.0f} to {CORRIDOR[1]:.0f} um wide between {west} and {middle}", f"{width:.2f} um")
     return boxes
 
 
