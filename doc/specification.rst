@@ -407,7 +407,7 @@ The outline follows the synthesized area. The core is the standard-cell area of 
 synthesized netlist, buffers aside, plus 1.242 mm2 of macros, divided by the starting
 utilization of 52%, plus the 220 x 220 um keep-out, with the width 1.5 times the height.
 Buffers from synthesis are removed at the floorplan and rebuilt by repair, so they do not
-size the outline.
+size the outline. ``flow/floorplan.py`` computes every figure below from the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -415,35 +415,57 @@ size the outline.
 
    * - Item
      - Value
-   * - Logic area, first full synthesis (42,340 cells without buffers)
-     - 0.610 mm2
+   * - Logic area of the synthesized netlist (41,313 cells without buffers)
+     - 0.625 mm2
    * - Macros, 4 x 784.48 x 336.46 um and 2 x 784.48 x 118.78 um
      - 1.242 mm2
-   * - Core, (0.610 + 1.242) / 0.52 + 0.048
-     - 3.616 mm2, 2,327.52 x 1,553.58 um on whole sites and rows
-   * - Die, with the core margins of 10.08 and 11.34 um
-     - 2,347.68 x 1,576.26 um
+   * - Core, (0.625 + 1.242) / 0.52 + 0.048
+     - 3.648 mm2, 2,336.64 x 1,561.14 um on whole sites and rows
+   * - Die, with core margins of 10.08 and 11.34 um
+     - 2,356.80 x 1,583.82 um
    * - Starting utilization
      - 51.9%
 
-The outline is fixed at RTL freeze.
+These figures come from the synthesis of commit ``7911563``. The outline is fixed at RTL
+freeze.
 
 The reference macros lie along the north and south edges, REF 0 and 2 in the west column and
 REF 1 and 3 in the middle column. The north row is placed R0 and the south row MX, so every
 reference macro's pins face the central band. The diff and map memories sit in the west column
 between REF 0 and REF 2, the diff memory with its pins facing south and the map memory with
-its pins facing north. The input, dot extractor and window buffer lie between them. A channel
-of at least 151 um between each reference macro and the small macro behind it holds that
-reference macro's read-data registers, and its nets leave through the channel's east opening.
-The west column stacks 2 x 336.5 + 2 x 118.8 um of macros and two channels, which leaves 331
-um for the logic between the small macros. The band and the lanes fill the middle column
-between REF 1 and REF 3 and run east south of the keep-out. The north row ends 497 um west of
-the keep-out.
+its pins facing north. The input, dot extractor and window buffer lie between them.
 
-Input stream pins are on the west edge, output stream pins on the east edge below the
-keep-out, and clock, reset, scan, test and BIST pins on the south edge east of the south
-macro row. The keep-out carries a placement blockage, no rows, and a routing blockage on every
-layer, so the power grid stays out of it too.
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Space
+     - Size
+   * - Channel between REF 0 and the diff memory
+     - 146 um
+   * - Channel between the map memory and REF 2
+     - 166 um
+   * - Logic between the diff and map memories
+     - 335 um
+   * - Corridor between the west and middle columns
+     - 150 um
+   * - North row to the keep-out
+     - 398 um
+
+Each channel holds its reference macro's read-data registers. Their nets, and the BIST and
+write buses to the west column, can leave only through the east openings, because the global
+router treats every SRAM as blocked up to Metal5. The first placement, with 153 um channels and
+a 40 um gap between the columns, overflowed by 5,223 there. The corridor of 150 um and channel
+heights of 146 and 166 um route with no overflow. Soft placement blockages cover each channel
+except a strip of eight rows along the reference macro's pins, so that the placer keeps other
+logic out of the channels. The south channel is higher because the map memory's and REF 2's
+buses share its opening.
+
+The band and the lanes fill the middle column between REF 1 and REF 3 and run east, south of
+the keep-out. Input stream pins are on the west edge, output stream pins on the east edge
+below the keep-out, and clock, reset, scan, test and BIST pins on the south edge east of the
+south macro row. The keep-out carries a placement blockage, no rows, and a routing blockage on
+every layer, so the power grid stays out of it too.
 
 Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps across the
 macros' Metal4 supply pins and TopMetal1 straps, which are the block's supply pins. TopMetal2
@@ -471,9 +493,10 @@ uncertainty. The SRAM figures come from the kit's Liberty views.
    * - Diff and map read
      - 5.22 ns clock-to-output, about 3.8 ns spare
    * - Stall to clock-gate enables
-     - The stall is a flop output in the output unit at the east edge. The net runs about
-       2.4 mm to some 150 gate enables, and a gate needs its enable earlier than a flop needs
-       its data, so 7 ns are budgeted for wire, buffers and logic
+     - The stall is a flop output in the output unit at the east edge. The net runs up to
+       about 2.8 mm to 194 endpoints, 105 of them clock-gate enables and 14 SRAM enables, and
+       a gate needs its enable earlier than a flop needs its data, so 7 ns are budgeted for
+       wire, buffers and logic. Placed, the worst stall path arrives at 6.15 ns
    * - Lane popcount, weight and product
      - An 81-bit popcount is about ten adder levels, near 6 ns, so popcount, weight and product
        are separate stages

@@ -1,0 +1,90 @@
+Runs
+====
+
+Every flow run that decided something, at the slow corner in func mode for setup and the fast
+corner for hold. Hold before the clock tree is with ideal clocks. Area is the design area of
+cells and macros. Runs 03a to 03f are the experiments of record 03 on the working tree; their
+settings ended in commit ``6ab1f7d``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 14 10 10 10 10 8 10
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (mm2)
+   * - 02
+     - ``1c106c6``
+     - placement, trial global route
+     - -3.82
+     - -370
+     - -0.43
+     - 5,223
+     - not run
+     - 2.010
+   * - 03a
+     - working tree
+     - placement, trial global route
+     - +0.07
+     - 0
+     -
+     - 2,173
+     - not run
+     -
+   * - 03b
+     - working tree
+     - placement, trial global route
+     - +0.15
+     - 0
+     -
+     - 32
+     - not run
+     -
+   * - 03c
+     - working tree
+     - placement, trial global route
+     - +0.39
+     - 0
+     -
+     - 34
+     - not run
+     -
+   * - 03d
+     - working tree
+     - global placement
+     - stopped
+     -
+     -
+     -
+     - not run
+     -
+   * - 03e
+     - working tree
+     - placement, trial global route
+     - +0.25
+     - 0
+     -
+     - 0
+     - not run
+     -
+   * - 03
+     - ``6ab1f7d``
+     - placement, trial global route
+     - +0.33
+     - 0
+     - -0.29
+     - 0
+     - not run
+     - 2.061
+
+Records:
+
+- ``01_first_synthesis.rst``: cell count and the lane count
+- ``02_trial_placement.rst``: first placement on the planned floorplan
+- ``03_placement_closure.rst``: placed timing and global route overflow closed
