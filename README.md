@@ -72,6 +72,6 @@ off.
 
 The test command is `bash .ci/run`, which runs the checks above, the placement and the
 global route trial, and ends with a `ci: N passed, N failed` line. From a clean checkout
-of `6ab1f7d` it took 21 minutes and gave 8 passed, 0 failed, with the same placed and
+of `6ab1f7d` it took 19 minutes and gave 8 passed, 0 failed, with the same placed and
 global-route figures as run 03. The design is flat, so
 flat timing across a hierarchy does not apply.
