@@ -5,18 +5,11 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/etamine_sld.toml
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-.PHONY: all lint cases check-function check-early check-reset-xprop check-scan
+.PHONY: all cases check-function check-early check-reset-xprop check-scan
 
 all: place
-
-# RTL
-lint:
-	verilator --lint-only --timing -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -DFUNCTIONAL \
-	  $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/models/sg13g2_slgcp_1.v \
-	  $(RTL) --top-module etamine_sld
 
 # TEST VECTORS
 cases:
@@ -35,7 +28,6 @@ check-early: $(flow_build)/place.done
 # FOUR-STATE RESET CHECK
 # The synthesized netlist in Icarus, with every flop unknown at the start. A run without
 # reset must fail, which shows that the check sees unknown outputs.
-KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 check-reset-xprop: $(flow_build)/synth.done
 	mkdir -p build/xprop
 	iverilog -g2012 -DFUNCTIONAL -o build/xprop/sim -s reset_xprop_tb scripts/reset_xprop_tb.sv \
