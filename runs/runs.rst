@@ -82,9 +82,19 @@ settings ended in commit ``6ab1f7d``.
      - 0
      - not run
      - 2.061
+   * - 04
+     - this record
+     - clock tree, global route failed
+     - -0.79
+     - -0.79
+     - +0.02
+     - 183
+     - not run
+     - 2.180
 
 Records:
 
 - ``01_first_synthesis.rst``: cell count and the lane count
 - ``02_trial_placement.rst``: first placement on the planned floorplan
 - ``03_placement_closure.rst``: placed timing and global route overflow closed
+- ``04_first_clock_tree.rst``: first clock tree, and the global route that failed after it

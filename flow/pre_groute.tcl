@@ -1,0 +1,45 @@
+# SRAM ANTENNA DIODES
+# The SRAM abstracts carry no antenna values, so repair_antennas can't see a long net
+# that ends at a macro pin. A diode is placed beside every macro input and beside every
+# gate that a macro output drives, then legalized. Clock pins are left to the tree.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set targets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *_CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lappend targets $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+          lappend targets $sink
+        }
+      }
+    }
+  }
+}
+
+set count 0
+foreach iterm $targets {
+  set box [$iterm getBBox]
+  set inst [odb::dbInst_create $block $diode sram_antenna_$count]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$iterm getNet]
+  incr count
+}
+puts "Placed $count antenna diodes at SRAM pins."
+
+global_connect
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
