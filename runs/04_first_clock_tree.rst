@@ -1,7 +1,7 @@
 First clock tree and a failed global route
 ==========================================
 
-Commit of this record, from the placed database of run 03, ``make cts`` and ``make route`` on
+Commit ``1d894a2``, from the placed database of run 03, ``make cts`` and ``make route`` on
 6 threads. The tree took 89 s, the global route 6 minutes 40 s. Detailed routing was not
 reached.
 

@@ -83,7 +83,7 @@ settings ended in commit ``6ab1f7d``.
      - not run
      - 2.061
    * - 04
-     - this record
+     - ``1d894a2``
      - clock tree, global route failed
      - -0.79
      - -0.79

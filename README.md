@@ -10,8 +10,9 @@ in IHP SG13G2 with six SRAM macros.
 ![Placed layout](runs/placement.png)
 
 The design is **not signed off**. It is placed on its floorplan with scan and routes globally
-without overflow. The clock tree, detailed routing and the full sign-off run are the next
-steps. Open items are in `signoff/pending`.
+without overflow before the clock tree. The first clock tree is built, but the global route
+after it overflows, so detailed routing, GDS and the full sign-off run are the next steps.
+Open items are in `signoff/pending`.
 
 ## Targets and results
 
@@ -29,6 +30,8 @@ steps. Open items are in `signoff/pending`.
 | Scan | 8 chains within one flop | 8 chains of 642 and 643, shift simulated | `6ab1f7d`, `make check-scan` |
 | Keep-out, pin sides, layers, macro orientation | as specified | held | `6ab1f7d`, `make check-floorplan` |
 | Control outputs known after an 8-cycle reset | no unknown | none, four-state netlist simulation | `6ab1f7d`, `make check-reset-xprop` |
+| Clock tree, slow corner | clock-pin slew 150 ps at typical | skew 0.385 ns, 9 pins at up to 203 ps | `1d894a2`, `runs/04_first_clock_tree.rst` |
+| Global route after the clock tree | 0 overflow | 183 | `1d894a2`, `runs/04_first_clock_tree.rst` |
 | Setup and hold at every corner and mode, routed | 0 ns | not run yet | |
 | Static IR drop per rail | 3% | not run yet | |
 | DRC and LVS | clean | not run yet | |
