@@ -67,6 +67,8 @@ off.
     make place              # synthesis, floorplan and placement with scan (8 threads)
     make groute             # global route trial: overflow and timing on route estimates
     make picture            # the layout picture of the placed design
+    make cts                # clock tree and its report (not yet routable, see runs/04)
+    make route              # global and detailed route
     make check-place        # constraints, legality, macros and supplies of the placed design
     make check-early        # signoff's early run on the placed database
     make check-floorplan    # floorplan and scan targets of the placed design
