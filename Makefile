@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/etamine_sld.toml
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-.PHONY: all cases check-function check-early check-reset-xprop check-scan
+.PHONY: all cases check-function check-early check-reset-xprop check-scan signoff
 
 all: place
 
@@ -20,34 +20,55 @@ check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 include flow/flow.mk
+include flow/views.mk
 
 # CHECKS ON THE PLACED DESIGN
 check-early: $(flow_build)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(flow_results)/3_place.odb --out build/signoff/early
 
 # FOUR-STATE RESET CHECK
-# The synthesized netlist in Icarus, with every flop unknown at the start. A run without
-# reset must fail, which shows that the check sees unknown outputs.
-check-reset-xprop: $(flow_build)/synth.done
-	mkdir -p build/xprop
-	iverilog -g2012 -DFUNCTIONAL -o build/xprop/sim -s reset_xprop_tb scripts/reset_xprop_tb.sv \
-	  $(flow_results)/1_2_yosys.v $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
+# A netlist in Icarus, with every flop unknown at the start. A run without reset must
+# fail, which shows that the check sees unknown outputs. CI checks the synthesized
+# netlist and sign-off the final one.
+xprop_stage   ?= synth
+xprop_netlist ?= $(flow_results)/1_2_yosys.v
+xprop_work    ?= build/xprop
+check-reset-xprop: $(flow_build)/$(xprop_stage).done
+	mkdir -p $(xprop_work)
+	iverilog -g2012 -DFUNCTIONAL -o $(xprop_work)/sim -s reset_xprop_tb scripts/reset_xprop_tb.sv \
+	  $(xprop_netlist) $(KIT_CELLS)/sg13g2_udp.v $(KIT_CELLS)/sg13g2_stdcell.v \
 	  $(SRAM_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v 2> build/xprop/compile.log
-	vvp -n build/xprop/sim > build/xprop/reset.log
-	vvp -n build/xprop/sim +no_reset > build/xprop/no_reset.log
-	grep -q "RESET XPROP FAIL" build/xprop/no_reset.log
-	grep "RESET XPROP PASS" build/xprop/reset.log
+	  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v 2> $(xprop_work)/compile.log
+	vvp -n $(xprop_work)/sim > $(xprop_work)/reset.log
+	vvp -n $(xprop_work)/sim +no_reset > $(xprop_work)/no_reset.log
+	grep -q "RESET XPROP FAIL" $(xprop_work)/no_reset.log
+	grep "RESET XPROP PASS" $(xprop_work)/reset.log
 
 # SCAN SHIFT
-# Every chain of the placed design is shifted in a cycle-based simulation. Both toy
-# netlists with a faulty chain must fail.
-check-scan: $(flow_build)/place.done
-	mkdir -p build/scan
-	$(PYTHON) scripts/scan_shift.py $(flow_results)/3_place.odb --work build/scan
+# Every chain of a database is shifted in a cycle-based simulation. Both toy netlists
+# with a faulty chain must fail. CI checks the placed design and sign-off the final one.
+scan_stage    ?= place
+scan_database ?= $(flow_results)/3_place.odb
+scan_work     ?= build/scan
+check-scan: $(flow_build)/$(scan_stage).done
+	mkdir -p $(scan_work)
+	$(PYTHON) scripts/scan_shift.py $(scan_database) --work $(scan_work)
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/good.v --chains 2
 	for case in inverted broken; do \
-	  if $(PYTHON) scripts/scan_shift.py tests/cases/scan/$$case.v --chains 2 > build/scan/$$case.log; then \
+	  if $(PYTHON) scripts/scan_shift.py tests/cases/scan/$$case.v --chains 2 > $(scan_work)/$$case.log; then \
 	    echo "scan_shift.py accepted tests/cases/scan/$$case.v"; exit 1; \
 	  fi; \
 	done
+
+# SIGN-OFF
+# Builds everything up to the GDS, runs the sign-off command on it, then the project's
+# own checks of the final layout. Every step runs, and the target fails if any failed.
+signoff: $(flow_build)/final.done
+	failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed=1; \
+	$(MAKE) --no-print-directory check-scan scan_stage=final \
+	  scan_database=$(flow_results)/6_final.odb scan_work=build/scan_final || failed=1; \
+	$(MAKE) --no-print-directory check-reset-xprop xprop_stage=final \
+	  xprop_netlist=$(flow_results)/6_final.v xprop_work=build/xprop_final || failed=1; \
+	cat $(flow_reports)/6_final_clock.rpt || failed=1; \
+	exit $$failed

@@ -13,8 +13,10 @@ flow_synth_inputs     := flow/config.mk $(wildcard constraints/*.sdc)
 flow_floorplan_inputs := flow/config.mk flow/floorplan.py flow/outline.tcl flow/post_floorplan.tcl \
                          flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/post_place.tcl
-flow_cts_inputs       := flow/config.mk flow/post_cts.tcl $(wildcard constraints/*.sdc)
-flow_route_inputs     := flow/config.mk flow/pre_groute.tcl flow/fastroute.tcl
+flow_cts_inputs       := flow/config.mk flow/post_cts.tcl flow/clock_leaves.tcl $(wildcard constraints/*.sdc)
+flow_grt_inputs       := flow/config.mk flow/pre_groute.tcl
+flow_route_inputs     := flow/config.mk
+flow_final_inputs     := flow/config.mk
 
 # HASH STAMPS
 # Each stage runs again when the content of its inputs changes, whatever their dates.
@@ -37,8 +39,14 @@ $(flow_build)/place.hash: $(flow_build)/floorplan.done flow-always
 $(flow_build)/cts.hash: $(flow_build)/place.done flow-always
 	$(call flow_stamp,$(flow_results)/3_place.odb $(flow_results)/3_place.sdc $(flow_cts_inputs))
 
-$(flow_build)/route.hash: $(flow_build)/cts.done flow-always
-	$(call flow_stamp,$(flow_results)/4_cts.odb $(flow_results)/4_cts.sdc $(flow_route_inputs))
+$(flow_build)/grt.hash: $(flow_build)/cts.done flow-always
+	$(call flow_stamp,$(flow_results)/4_cts.odb $(flow_results)/4_cts.sdc $(flow_grt_inputs))
+
+$(flow_build)/route.hash: $(flow_build)/grt.done flow-always
+	$(call flow_stamp,$(flow_results)/5_1_grt.odb $(flow_results)/5_1_grt.sdc $(flow_route_inputs))
+
+$(flow_build)/final.hash: $(flow_build)/route.done flow-always
+	$(call flow_stamp,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc $(flow_final_inputs))
 
 # STAGES
 $(flow_build)/synth.done: $(flow_build)/synth.hash
@@ -68,20 +76,33 @@ $(flow_build)/cts.done: $(flow_build)/cts.hash
 
 # Antenna diodes go in at the SRAM pins before global routing. After detailed routing
 # one round of antenna repair is allowed, because each round reroutes most of the die.
-$(flow_build)/route.done: private flow_threads := 6
-$(flow_build)/route.done: $(flow_build)/route.hash
+$(flow_build)/grt.done: private flow_threads := 8
+$(flow_build)/grt.done: $(flow_build)/grt.hash
 	$(flow_orfs) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_groute.tcl do-5_1_grt
-	$(flow_orfs) MAX_REPAIR_ANTENNAS_ITER_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl REPORT_STAGE=5_route \
-	  REPORT_PARASITICS=extracted RUN_LOG_NAME_STEM=5_route_clock
 	touch $@
 
-.PHONY: synth floorplan place cts route groute picture check-place check-floorplan flow-always
+$(flow_build)/route.done: private flow_threads := 8
+$(flow_build)/route.done: $(flow_build)/route.hash
+	$(flow_orfs) MAX_REPAIR_ANTENNAS_ITER_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, the final netlist, extraction and the GDS with the SRAMs' layouts merged.
+$(flow_build)/final.done: private flow_threads := 8
+$(flow_build)/final.done: $(flow_build)/final.hash
+	$(flow_orfs) do-finish
+	$(flow_orfs) do-gds
+	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl REPORT_STAGE=6_final \
+	  REPORT_PARASITICS=extracted RUN_LOG_NAME_STEM=6_final_clock
+	touch $@
+
+.PHONY: synth floorplan place cts grt route final groute picture check-place check-floorplan flow-always
 synth: $(flow_build)/synth.done
 floorplan: $(flow_build)/floorplan.done
 place: $(flow_build)/place.done
 cts: $(flow_build)/cts.done
+grt: $(flow_build)/grt.done
 route: $(flow_build)/route.done
+final: $(flow_build)/final.done
 
 # GLOBAL ROUTE TRIAL
 # Routes the placed design globally and saves it as 3_groute.odb, with the overflow and
