@@ -63,9 +63,11 @@ check-scan: $(flow_build)/$(scan_stage).done
 # SIGN-OFF
 # Builds everything up to the GDS, runs the sign-off command on it, then the project's
 # own checks of the final layout. Every step runs, and the target fails if any failed.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
 signoff: $(flow_build)/final.done
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || failed=1; \
 	$(MAKE) --no-print-directory check-scan scan_stage=final \
 	  scan_database=$(flow_results)/6_final.odb scan_work=build/scan_final || failed=1; \
 	$(MAKE) --no-print-directory check-reset-xprop xprop_stage=final \

@@ -69,3 +69,35 @@ foreach net_name $nets {
   }
 }
 puts "Inserted $inserted buffers at distant clock sinks."
+
+# CLOCK FANOUT
+# The root net of a gated tree can come out with 16 loads, over the kit's fanout limit
+# of 8. Its loads are split, west to east, into equal groups of at most eight, and each
+# group gets a buffer, so that every load keeps the same number of stages.
+set split 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  set loads [lsort -integer -index 1 $loads]
+  set net_name [$net getName]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set center_x [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]) / $dbu}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap entry $group { lindex $entry 2 }]] / double([llength $group]) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets $net_name] -load_pins [lmap entry $group { lindex $entry 0 }] \
+      -location [list $center_x $center_y] -buffer_name clksplit_$split -net_name clksplitnet_$split
+    incr split
+  }
+}
+puts "Inserted $split buffers to split clock nets over fanout 8."
