@@ -110,8 +110,10 @@ Port budgets
 ------------
 
 Port delays count from the mean clock arrival at the block's registers. Every stream and
-BIST port is registered next to its pin, so the budget is what the chip may use outside the
-block. Drivers apply to inputs and loads to outputs.
+BIST port is registered with no logic between the pin and the register, so the budget is
+what the chip may use outside the block. Note that placement does not yet hold these
+registers at their pins (some lie over 1 mm away), so the wire takes part of the block's
+side of each path. Drivers apply to inputs and loads to outputs.
 
 .. list-table::
    :header-rows: 1

@@ -297,6 +297,24 @@ In test mode ``rst_n`` drives the pipeline reset directly. Scan insertion replac
 flip-flop with a scan flip-flop and stitches eight chains by placement, balanced to within
 one flip-flop. No chain ends on the synchronizer's first stage.
 
+Clock tree
+----------
+
+The tree starts at the ``clk`` pin on the south edge. Its first level reaches the 108 clock
+gates, the four ungated registers and the twelve clock pins of the macros (``A_CLK`` and
+``A_BIST_CLK`` of each). Each gate then drives a tree of its own. The kit allows a fanout of
+8 on every net, clocks included, so leaves hold at most eight sinks within 50 um, and
+trunks take an ``sg13g2_buf_16`` every 200 um. Delay buffers bring the ungated registers
+and the macros to the gated branches' insertion delay, because the BIST port stages are
+among the ungated registers and registers on port paths must stay within 300 ps of the
+mean arrival.
+
+After the tree, every register or macro clock pin more than 100 um from its driver gets a
+buffer of its own, on nets whose slew would pass 110 ps at the slow corner, to keep clock-pin
+slew under 150 ps at typical. Clock nets with more than eight loads are split into equal
+buffered groups. The SDC is then read again with the tree built, so that port budgets count
+from the mean clock arrival, and slew, setup and hold are repaired in that order.
+
 BIST
 ----
 
