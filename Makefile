@@ -21,6 +21,7 @@ check-function:
 
 include flow/flow.mk
 include flow/views.mk
+include scripts/antenna.mk
 
 # CHECKS ON THE PLACED DESIGN
 check-early: $(flow_build)/place.done
@@ -69,8 +70,9 @@ signoff: $(flow_build)/final.done
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || failed=1; \
 	$(MAKE) --no-print-directory check-scan scan_stage=final \
-	  scan_database=$(flow_results)/6_final.odb scan_work=build/scan_final || failed=1; \
+	  scan_database=$(flow_final)/6_final.odb scan_work=build/scan_final || failed=1; \
 	$(MAKE) --no-print-directory check-reset-xprop xprop_stage=final \
-	  xprop_netlist=$(flow_results)/6_final.v xprop_work=build/xprop_final || failed=1; \
-	cat $(flow_reports)/6_final_clock.rpt || failed=1; \
+	  xprop_netlist=$(flow_final)/6_final.v xprop_work=build/xprop_final || failed=1; \
+	$(MAKE) --no-print-directory check-antenna antenna_threads=8 || failed=1; \
+	cat $(flow_final_reports)/6_final_clock.rpt || failed=1; \
 	exit $$failed

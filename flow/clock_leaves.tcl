@@ -8,7 +8,9 @@
 set leaf_slew 0.11
 set leaf_distance 100.0
 set leaf_group 40.0
-estimate_parasitics -placement
+if {![info exists ::leaf_parasitics_extracted]} {
+  estimate_parasitics -placement
+}
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 set sinks [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK]]

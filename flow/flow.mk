@@ -3,6 +3,8 @@ flow_default_goal := $(.DEFAULT_GOAL)
 flow_build    := build/flow
 flow_results  := $(flow_build)/results/ihp-sg13g2/etamine_sld/base
 flow_reports  := $(flow_build)/reports/ihp-sg13g2/etamine_sld/base
+flow_final    := $(flow_build)/results/ihp-sg13g2/etamine_sld/eco
+flow_final_reports := $(flow_build)/reports/ihp-sg13g2/etamine_sld/eco
 flow_verilog  ?= $(sort $(wildcard rtl/*.sv))
 flow_threads  := 8
 flow_orfs      = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -16,6 +18,7 @@ flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/
 flow_cts_inputs       := flow/config.mk flow/post_cts.tcl flow/clock_leaves.tcl $(wildcard constraints/*.sdc)
 flow_grt_inputs       := flow/config.mk flow/pre_groute.tcl
 flow_route_inputs     := flow/config.mk
+flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl
 flow_final_inputs     := flow/config.mk
 
 # HASH STAMPS
@@ -45,8 +48,11 @@ $(flow_build)/grt.hash: $(flow_build)/cts.done flow-always
 $(flow_build)/route.hash: $(flow_build)/grt.done flow-always
 	$(call flow_stamp,$(flow_results)/5_1_grt.odb $(flow_results)/5_1_grt.sdc $(flow_route_inputs))
 
-$(flow_build)/final.hash: $(flow_build)/route.done flow-always
-	$(call flow_stamp,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc $(flow_final_inputs))
+$(flow_build)/eco.hash: $(flow_build)/route.done flow-always
+	$(call flow_stamp,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc $(flow_eco_inputs))
+
+$(flow_build)/final.hash: $(flow_build)/eco.done flow-always
+	$(call flow_stamp,$(flow_final)/5_route.odb $(flow_final)/5_route.sdc $(flow_final_inputs))
 
 # STAGES
 $(flow_build)/synth.done: $(flow_build)/synth.hash
@@ -74,8 +80,9 @@ $(flow_build)/cts.done: $(flow_build)/cts.hash
 	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_clock
 	touch $@
 
-# Antenna diodes go in at the SRAM pins before global routing. After detailed routing
-# one round of antenna repair is allowed, because each round reroutes most of the die.
+# Global routing repairs antennas, SRAM pins included, whose abstracts give their gate
+# areas. After detailed routing one round of antenna repair is allowed, because each
+# round reroutes most of the die.
 $(flow_build)/grt.done: private flow_threads := 8
 $(flow_build)/grt.done: $(flow_build)/grt.hash
 	$(flow_orfs) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_groute.tcl do-5_1_grt
@@ -86,22 +93,36 @@ $(flow_build)/route.done: $(flow_build)/route.hash
 	$(flow_orfs) MAX_REPAIR_ANTENNAS_ITER_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# ECO
+# The routed database is extracted, repaired against those parasitics and routed again
+# where it changed. The result starts the variant eco, in which the final stage runs.
+$(flow_build)/eco.done: private flow_threads := 8
+$(flow_build)/eco.done: $(flow_build)/eco.hash
+	mkdir -p $(flow_final)
+	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract \
+	  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	  ECO_RESULTS_DIR=$(CURDIR)/$(flow_final)
+	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_RESULTS_DIR=$(CURDIR)/$(flow_final)
+	touch $@
+
 # Metal fill, the final netlist, extraction and the GDS with the SRAMs' layouts merged.
 $(flow_build)/final.done: private flow_threads := 8
 $(flow_build)/final.done: $(flow_build)/final.hash
-	$(flow_orfs) do-finish
-	$(flow_orfs) do-gds
-	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl REPORT_STAGE=6_final \
+	$(flow_orfs) FLOW_VARIANT=eco do-finish
+	$(flow_orfs) FLOW_VARIANT=eco do-gds
+	$(flow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl REPORT_STAGE=6_final \
 	  REPORT_PARASITICS=extracted RUN_LOG_NAME_STEM=6_final_clock
 	touch $@
 
-.PHONY: synth floorplan place cts grt route final groute picture check-place check-floorplan flow-always
+.PHONY: synth floorplan place cts grt route eco final groute picture check-place check-floorplan flow-always
 synth: $(flow_build)/synth.done
 floorplan: $(flow_build)/floorplan.done
 place: $(flow_build)/place.done
 cts: $(flow_build)/cts.done
 grt: $(flow_build)/grt.done
 route: $(flow_build)/route.done
+eco: $(flow_build)/eco.done
 final: $(flow_build)/final.done
 
 # GLOBAL ROUTE TRIAL

@@ -3,7 +3,7 @@
 # views can be written from a database without detailed routes.
 views_dir        := build/views
 views_ready      := $(flow_build)/final.done
-views_odb        := $(flow_results)/6_final.odb
+views_odb        := $(flow_final)/6_final.odb
 views_parasitics := extracted
 views_design     := etamine_sld
 views_layout     := $(addprefix $(views_dir)/$(views_design),.lef .v .sdc .spef)

@@ -1,0 +1,79 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Extraction rewrites the routed wires, and detailed routing then stops on them
+# (DRT-1010), so the SPEF files come from a session of their own.
+set spef_dir $::env(ECO_RESULTS_DIR)
+read_spef -corner slow $spef_dir/5_eco_slow.spef
+read_spef -corner fast $spef_dir/5_eco_fast.spef
+
+puts "Before the ECO:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# REPAIR
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+# A clock route that has to pass around a macro gave register clock pins up to 300 ps of
+# slew at typical, which placement parasitics did not show. The distant sinks get their
+# own buffers again, judged on the extracted wires.
+set ::leaf_parasitics_extracted 1
+source $::env(SLD_FLOW_DIR)/clock_leaves.tcl
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+# Unchanged cells are locked during legalization, so that only new and resized ones move.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $locations $name]
+      && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend unchanged $inst
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net of a new, moved or resized cell loses its wires and is routed again.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $locations $name] && [dict get $locations $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+puts "ECO: $changed new, moved or resized cells."
+global_route -end_incremental
+
+# ROUTING
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(ECO_RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(ECO_RESULTS_DIR)/5_route.sdc
