@@ -66,9 +66,10 @@ check-scan: $(flow_build)/$(scan_stage).done
 # own checks of the final layout. Every step runs, and the target fails if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_OUT   ?= build/signoff/full
 signoff: $(flow_build)/final.done
 	failed=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory check-scan scan_stage=final \
 	  scan_database=$(flow_final)/6_final.odb scan_work=build/scan_final || failed=1; \
 	$(MAKE) --no-print-directory check-reset-xprop xprop_stage=final \

@@ -418,6 +418,28 @@ cycle.
      - dot, window, reference, BIST
      - The six read-data registers
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``7911563``, the RTL of the first full sign-off run on a routed
+GDS (``runs/06_first_signoff.rst``). That run called for changes to the flow only. The
+outline that the 52% starting utilization gave is fixed with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Outline
+     - Value
+   * - Die
+     - 2,356.80 x 1,583.82 um, 3.7327 mm2
+   * - Core
+     - 2,336.64 x 1,561.14 um, 3.6478 mm2
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and
+the change is recorded in ``runs/`` with that reason. The sign-off configuration holds the
+die's width, height and area as goals.
+
 Floorplan
 ---------
 

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 # EXTRACTED PARASITICS
 # Extraction rewrites the routed wires, and detailed routing then stops on them
 # (DRT-1010), so the SPEF files come from a session of their own.
-set spef_dir $::env(ECO_RESULTS_DIR)
+set spef_dir $::env(RESULTS_DIR)
 read_spef -corner slow $spef_dir/5_eco_slow.spef
 read_spef -corner fast $spef_dir/5_eco_fast.spef
 
@@ -27,6 +27,12 @@ global_route -start_incremental
 # own buffers again, judged on the extracted wires.
 set ::leaf_parasitics_extracted 1
 source $::env(SLD_FLOW_DIR)/clock_leaves.tcl
+
+# New nets have no extracted parasitics in this session, so repair sees their wires as
+# free. With sg13g2_buf_1 allowed, a repeater of the first round drove 280 fF to an SRAM
+# pin at 2.4 ns. Small buffers are left out, and the ECO runs twice, so that the second
+# round sees the first round's wires extracted.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05

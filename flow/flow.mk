@@ -3,8 +3,9 @@ flow_default_goal := $(.DEFAULT_GOAL)
 flow_build    := build/flow
 flow_results  := $(flow_build)/results/ihp-sg13g2/etamine_sld/base
 flow_reports  := $(flow_build)/reports/ihp-sg13g2/etamine_sld/base
-flow_final    := $(flow_build)/results/ihp-sg13g2/etamine_sld/eco
-flow_final_reports := $(flow_build)/reports/ihp-sg13g2/etamine_sld/eco
+flow_eco      := $(flow_build)/results/ihp-sg13g2/etamine_sld/eco
+flow_final    := $(flow_build)/results/ihp-sg13g2/etamine_sld/final
+flow_final_reports := $(flow_build)/reports/ihp-sg13g2/etamine_sld/final
 flow_verilog  ?= $(sort $(wildcard rtl/*.sv))
 flow_threads  := 8
 flow_orfs      = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -95,23 +96,27 @@ $(flow_build)/route.done: $(flow_build)/route.hash
 
 # ECO
 # The routed database is extracted, repaired against those parasitics and routed again
-# where it changed. The result starts the variant eco, in which the final stage runs.
+# where it changed. The first round's result is the variant eco, and the second round,
+# which sees the first one's wires extracted, starts the variant final.
 $(flow_build)/eco.done: private flow_threads := 8
 $(flow_build)/eco.done: $(flow_build)/eco.hash
-	mkdir -p $(flow_final)
+	mkdir -p $(flow_eco) $(flow_final)
 	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract \
-	  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
-	  ECO_RESULTS_DIR=$(CURDIR)/$(flow_final)
+	  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+	  ECO_RESULTS_DIR=$(CURDIR)/$(flow_eco)
+	$(flow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract \
+	  ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+	$(flow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_eco \
 	  ECO_RESULTS_DIR=$(CURDIR)/$(flow_final)
 	touch $@
 
 # Metal fill, the final netlist, extraction and the GDS with the SRAMs' layouts merged.
 $(flow_build)/final.done: private flow_threads := 8
 $(flow_build)/final.done: $(flow_build)/final.hash
-	$(flow_orfs) FLOW_VARIANT=eco do-finish
-	$(flow_orfs) FLOW_VARIANT=eco do-gds
-	$(flow_orfs) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl REPORT_STAGE=6_final \
+	$(flow_orfs) FLOW_VARIANT=final do-finish
+	$(flow_orfs) FLOW_VARIANT=final do-gds
+	$(flow_orfs) FLOW_VARIANT=final run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl REPORT_STAGE=6_final \
 	  REPORT_PARASITICS=extracted RUN_LOG_NAME_STEM=6_final_clock
 	touch $@
 

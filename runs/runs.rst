@@ -2,7 +2,7 @@ Runs
 ====
 
 Every flow run that decided something, at the slow corner in func mode for setup and the fast
-corner for hold. Hold before the clock tree is with ideal clocks. Area is the design area of
+corner for hold. From run 06 on the figures are sign-off's, on extracted parasitics. Hold before the clock tree is with ideal clocks. Area is the design area of
 cells and macros. Runs 03a to 03f are the experiments of record 03 on the working tree; their
 settings ended in commit ``6ab1f7d``.
 
@@ -91,6 +91,33 @@ settings ended in commit ``6ab1f7d``.
      - 183
      - not run
      - 2.180
+   * - 05
+     - ``7826da9``
+     - clock tree, global route
+     - +0.03
+     - 0
+     - +0.05
+     - 0
+     - not run
+     -
+   * - 06
+     - ``8f03078``
+     - full sign-off on the routed GDS
+     - -0.56
+     - -3.3
+     - -0.18
+     - 0
+     - 0
+     - 2.187
+   * - 07
+     - ``66c6b67``
+     - one ECO round, sign-off without DRC
+     - -0.96
+     - -3.0
+     - +0.002
+     - 0
+     - not judged
+     - 2.181
 
 Records:
 
@@ -98,3 +125,5 @@ Records:
 - ``02_trial_placement.rst``: first placement on the planned floorplan
 - ``03_placement_closure.rst``: placed timing and global route overflow closed
 - ``04_first_clock_tree.rst``: first clock tree, and the global route that failed after it
+- ``05_routable_clock_tree.rst``: the tree and global route that close
+- ``06_first_signoff.rst``: the first full sign-off on a routed GDS, and the ECO rounds
