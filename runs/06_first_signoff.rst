@@ -114,11 +114,72 @@ The project's own checks on run 07:
   gate locations inside the SRAMs, worst ratio 225.5 on Metal4 against 200. These are the
   SRAM inputs that lost their diodes.
 
+Run 08, two ECO rounds
+----------------------
+
+Commit ``3b77507``. The ECO runs twice and leaves out ``sg13g2_buf_1`` and ``sg13g2_buf_2``.
+The first round repaired 436 nets and placed 279 hold buffers. Before the second round, on
+the first round's wires extracted, setup was -0.246 ns and hold +0.041 ns. It resized 26
+cells, added 4 buffers and 14 hold buffers, and 47 cells changed. ``make final`` took 22
+minutes from the routed database, both rounds included. Sign-off without DRC took 10 minutes,
+and DRC, as at a release without the kit's extra rules, 13 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - Run 06
+     - Run 07
+     - Run 08
+   * - setup, func, slow
+     - -0.555 ns
+     - -0.957 ns
+     - +0.033 ns
+   * - hold, every mode and corner
+     - -0.176 ns
+     - +0.002 ns
+     - +0.048 ns
+   * - clock-pin slew at typical
+     - 301.7 ps
+     - 61.3 ps
+     - 60.9 ps
+   * - electrical, SRAM pins over slew at slow
+     - 110, 1.059 ns
+     - 106, 2.439 ns
+     - 103, 1.129 ns
+   * - electrical, SRAM outputs over 64 fF
+     - 14
+     - 9
+     - 7
+   * - antenna, routing, LVS
+     - 1 net, clean, clean
+     - clean
+     - clean
+   * - DRC
+     - clean
+     - not run
+     - clean
+
+From the tool::
+
+    FAIL  electrical   10 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 103 pins over; worst u_window.u_map_mem.u_macro/A_BIST_BM[17] 1.129 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_reference.u_ref_mem_3.u_macro/A_DOUT[44] 81.18 fF (at most 64)
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed, 763 s
+    SIGNOFF FAIL etamine_sld (not signed off): 27 passed; failed: electrical
+
+The ECO sees the SRAM pin misses (``A_BIST_BM[17]`` at 1.13 ns against 0.60), but repair
+buffers a net along its Steiner tree, while the routes to the SRAM pins pass around the
+macros, so its buffers do not bring the slew down. On the final layout ``check-scan`` passes
+(8 chains of 702 and 703 flops), and ``check-reset-xprop`` fails as in run 07.
+
 Next
 ----
 
-- Run 08 repeats the ECO twice with ``sg13g2_buf_1`` and ``sg13g2_buf_2`` left out, so that the
-  second round sees the first round's wires extracted.
+- A buffer just outside every SRAM pin whose extracted slew or load is over the limit, so
+  that the detour is driven by a standard cell.
 - Diodes again at the SRAM inputs only, not at the gates behind SRAM outputs, whose load broke
   the ``A_DOUT`` capacitance limit.
 - The scan stitcher should end every chain on a flop with reset.

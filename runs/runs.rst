@@ -118,6 +118,15 @@ settings ended in commit ``6ab1f7d``.
      - 0
      - not judged
      - 2.181
+   * - 08
+     - ``3b77507``
+     - two ECO rounds, full sign-off
+     - +0.033
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 2.183
 
 Records:
 
