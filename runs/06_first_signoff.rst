@@ -173,7 +173,15 @@ From the tool::
 The ECO sees the SRAM pin misses (``A_BIST_BM[17]`` at 1.13 ns against 0.60), but repair
 buffers a net along its Steiner tree, while the routes to the SRAM pins pass around the
 macros, so its buffers do not bring the slew down. On the final layout ``check-scan`` passes
-(8 chains of 702 and 703 flops), and ``check-reset-xprop`` fails as in run 07.
+(8 chains of 702 and 703 flops), ``check-reset-xprop`` fails as in run 07, and the strict
+antenna deck finds 84 markers at 18 SRAM input gates, worst ratio 225.5 against 200 (842 s
+on 6 threads).
+
+A run 09 was started with a buffer just outside every SRAM pin whose extracted slew passed
+0.45 ns or whose load passed 55 fF (251 buffers in the first round). Its first detailed
+route converged slowly, from 725 to 625 to 533 violations in the first rounds, with the new
+buffers crowding the macro edges, and it was not finished in this session. The script is
+not part of the flow.
 
 Next
 ----

@@ -43,7 +43,7 @@ on run 06).
 | Power on the sustained workload, typical | | 32.4 mW (18.1 mW clock, 0.27 mW in the SRAMs by their Liberty view) | `3b77507`, run 08 |
 | Static IR drop per rail | 3% | 0.34% (4.05 mV) | `3b77507`, run 08 |
 | Antennas (check_antennas), routing, DRC, LVS | clean | clean | `3b77507`, run 08 |
-| Strict antenna deck on the GDS | no marker | see `signoff/pending` | `3b77507`, run 08 |
+| Strict antenna deck on the GDS | no marker | 84 markers at 18 SRAM input gates, worst ratio 225.5 against 200 | `3b77507`, run 08 |
 | Scan | 8 chains within one flop | 8 chains of 702 and 703, shift simulated on the final layout | `3b77507`, run 08 |
 | Control outputs known after reset, final netlist | no unknown | `scan_out[3:0]` unknown | `3b77507`, run 08 |
 | Clock tree at the slow corner, the flow's own extraction (`6_final_clock.rpt`) | | insertion 2.20 to 3.16 ns, register skew 0.95 ns, 60% utilization | `3b77507`, run 08 |
