@@ -509,9 +509,11 @@ every layer, so the power grid stays out of it too.
 
 Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps across the
 macros' Metal4 supply pins and TopMetal1 straps, which are the block's supply pins. TopMetal2
-belongs to the chip and is not used.
+belongs to the chip and is not used. The static drop is judged with the chip's feed points at
+both ends of every TopMetal1 strap (``scripts/power_sources.tcl`` writes them into the sign-off
+configuration), and was 0.34% per rail on the sustained workload in run 08.
 
-Scan chains are stitched by location after global placement, eight chains of 642 or 643
+Scan chains are stitched by location after global placement, eight chains of 702 or 703
 flip-flops. Both synchronizer flip-flops are left out of scan, so no chain ends on the first
 stage.
 

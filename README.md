@@ -63,12 +63,13 @@ project's own checks of the final layout: the scan shift through every chain, th
 reset check of the final netlist, the strict antenna deck on the GDS and the clock report.
 The design is flat, so flat timing across a hierarchy does not apply.
 
-From the synthesized netlist to the GDS the flow takes about 45 minutes on 8 threads:
-synthesis 1 minute, floorplan 1, placement 10, clock tree 2, global route 5 to 8, detailed
-route 14 to 15, the two ECO rounds 15 and the final stage with the GDS 5. The sign-off
-command takes about 10 minutes without DRC, and DRC 13 minutes as at a release (2 hours with
-the kit's extra rules). A single `make signoff` from a clean checkout has not been timed end
-to end.
+From RTL to the GDS the flow takes about 55 minutes on 8 threads: synthesis 1 minute,
+floorplan 1, placement 10, clock tree 2, global route 5, detailed route 14, and the two ECO
+rounds with the final stage and the GDS 22 (run 08). The sign-off command takes about 10
+minutes without DRC, and DRC 13 minutes as at a release (2 hours with the kit's extra rules,
+run 06). The own checks on the final layout take about 15 minutes, most of it in the strict
+antenna deck. A single `make signoff` from a clean checkout has not been timed end to end;
+these are the stage times of one checkout.
 
 ## Layout of the repository
 
