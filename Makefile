@@ -21,7 +21,6 @@ check-function:
 
 include flow/flow.mk
 include flow/views.mk
-include scripts/antenna.mk
 
 # CHECKS ON THE PLACED DESIGN
 check-early: $(flow_build)/place.done
@@ -55,7 +54,8 @@ check-scan: $(flow_build)/$(scan_stage).done
 	mkdir -p $(scan_work)
 	$(PYTHON) scripts/scan_shift.py $(scan_database) --work $(scan_work)
 	$(PYTHON) scripts/scan_shift.py tests/cases/scan/good.v --chains 2
-	for case in inverted broken; do \
+	$(PYTHON) scripts/scan_shift.py tests/cases/scan/gated.v --chains 2
+	for case in inverted broken gated_free; do \
 	  if $(PYTHON) scripts/scan_shift.py tests/cases/scan/$$case.v --chains 2 > $(scan_work)/$$case.log; then \
 	    echo "scan_shift.py accepted tests/cases/scan/$$case.v"; exit 1; \
 	  fi; \
@@ -74,6 +74,7 @@ signoff: $(flow_build)/final.done
 	  scan_database=$(flow_final)/6_final.odb scan_work=build/scan_final || failed=1; \
 	$(MAKE) --no-print-directory check-reset-xprop xprop_stage=final \
 	  xprop_netlist=$(flow_final)/6_final.v xprop_work=build/xprop_final || failed=1; \
-	$(MAKE) --no-print-directory check-antenna antenna_threads=8 || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan floorplan_stage=final \
+	  floorplan_database=$(flow_final)/6_final.odb || failed=1; \
 	cat $(flow_final_reports)/6_final_clock.rpt || failed=1; \
 	exit $$failed

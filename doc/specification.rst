@@ -295,7 +295,10 @@ eight, which leaves margin for the metastable first stage.
 
 In test mode ``rst_n`` drives the pipeline reset directly. Scan insertion replaces every
 flip-flop with a scan flip-flop and stitches eight chains by placement, balanced to within
-one flip-flop. No chain ends on the synchronizer's first stage.
+one flip-flop. No chain ends on the synchronizer's first stage. Each ``scan_out`` pin is its
+chain's last flip-flop ANDed with ``scan_en``. Outside shift the last flip-flop holds
+functional data that may be unknown after reset, so the gate keeps the pin low there, as in
+the RTL, where the scan outputs are tied low.
 
 Clock tree
 ----------
@@ -492,14 +495,42 @@ its pins facing north. The input, dot extractor and window buffer lie between th
    * - North row to the keep-out
      - 398 um
 
-Each channel holds its reference macro's read-data registers. Their nets, and the BIST and
-write buses to the west column, can leave only through the east openings, because the global
-router treats every SRAM as blocked up to Metal5. The first placement, with 153 um channels and
+Each channel holds its reference macro's pin band. The macros' LEF obstructs Metal1 and
+Metal3 over the whole macro, Metal2 nearly so and Metal4 over 43% of it, so under Metal5 the
+nets of the west column leave only through the east openings. Metal5 is free over the macros
+but for the SRAM grid's straps, two of 2 um in every 20 um. The first placement, with 153 um channels and
 a 40 um gap between the columns, overflowed by 5,223 there. The corridor of 150 um and channel
 heights of 146 and 166 um route with no overflow. Soft placement blockages cover each channel
 except a strip of eight rows along the reference macro's pins, so that the placer keeps other
 logic out of the channels. The south channel is higher because the map memory's and REF 2's
 buses share its opening.
+
+SRAM pin interface
+~~~~~~~~~~~~~~~~~~
+
+Every macro has all its signal pins on the edge that faces the logic, about one every 2.2 um
+along 784 um. The rows along that edge are arranged as a band:
+
+- The first two rows (7.56 um) hold no cell. The first is cut by the macro halo and the
+  second carries a hard placement blockage, so that every pin has room for its access and
+  for jogs to its driver.
+- The next six rows (22.68 um) hold a leaf buffer (``sg13g2_buf_4``) with an antenna diode
+  (``sg13g2_antennanp``) beside it for every input that is not tied, and the read-data
+  register of every output. Each stands within a few microns of its pin's x position.
+
+The cells are placed by ``flow/pin_interface.tcl`` before global placement, FIRM while the
+placer runs, so that the logic is placed around them. The net from a leaf buffer to its pin
+is a few microns long and dont_touch, so the macro's own limits (0.5952 ns of input
+transition and 64 fF on an output at the slow corner) do not depend on how the nets behind
+the band are routed. The BIST bus, which fans out from its port registers on the south edge
+to all six macros, reaches each macro through its leaf buffers, so the BIST latency is
+unchanged. The registers of the stream ports (``s_axis_*`` on the west edge, ``m_axis_*``
+on the east edge) and of ``bist_dout`` on the south edge are placed at their pins by the
+same script.
+
+The band along REF 0 and REF 2 lies inside the strip of eight rows that their channels keep
+open. On the global route of run 10 the worst SRAM input transition was 0.265 ns and the
+worst output load 16.1 fF at the slow corner, against 1.129 ns and 81 fF in run 08.
 
 The band and the lanes fill the middle column between REF 1 and REF 3 and run east, south of
 the keep-out. Input stream pins are on the west edge, output stream pins on the east edge

@@ -52,6 +52,8 @@ export REMOVE_ABC_BUFFERS  = 1
 # Scan insertion on this kit is known to work only with timing-driven global
 # placement off.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(flow_dir)/pin_interface.tcl
+export POST_GLOBAL_PLACE_TCL         = $(flow_dir)/pin_release.tcl
 export PRE_IO_PLACEMENT_TCL          = $(flow_dir)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(flow_dir)/post_place.tcl
 export PLACE_PINS_ARGS               = -min_distance 2 -corner_avoidance 10

@@ -13,6 +13,8 @@ puts "Before the ECO:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+source $::env(SLD_FLOW_DIR)/sram_pin_report.tcl
+sram_pin_report $::env(REPORTS_DIR)/5_eco_sram_pins.rpt
 
 # REPAIR
 set locations [dict create]

@@ -10,9 +10,10 @@ import sys
 # 4 x 784.48 x 336.46 + 2 x 784.48 x 118.78 = 1.242 mm2 of macros, the core is
 # (0.609 + 1.242) / 0.52 + 0.048 = 3.608 mm2. At 1.5:1 in whole sites and rows that is
 # 2,326.6 x 1,553.6 um, and utilization comes to 51.9%.
-# The west column stacks 2 x 336.5 + 2 x 118.8 um of macros. The global router sees every
-# macro as blocked from Metal2 to Metal5, so the three openings between them are reached
-# only from the corridor, through about 20 horizontal tracks per 7.2 um gcell row. Their
+# The west column stacks 2 x 336.5 + 2 x 118.8 um of macros. Their LEF obstructs Metal1
+# and Metal3 over the whole macro, Metal2 nearly so and Metal4 over 43% of it; Metal5 is
+# free but for the SRAM grid's straps (2 x 2 um in each 20 um). The three openings between
+# them are reached from the corridor, and over the macros on Metal5. Their
 # heights come from the global routes of the first placements: 146 um under REF 0, 166 um
 # over REF 2 and 335 um for the logic between the diff and map memories, after row
 # snapping. REF 1 and 3 leave 884 um for the band and lanes, and with the 150 um corridor
@@ -28,6 +29,8 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 PIN_CLEARANCE = 20.0       # pin regions stop short of macros, corners and the keep-out
 CAPTURE_ROWS = 8           # rows along a reference macro's pins left open in its channel
+ACCESS_ROWS = 2            # rows along every macro's pin edge that no cell enters
+LEAF_ROWS = 6              # rows beyond them for the macro's leaf buffers and read registers
 
 # The reference macros sit in the north and south rows with their pins facing the
 # centre. The diff and map memories sit in the west column between them.
@@ -200,9 +203,9 @@ def main():
         region["range"] = [round(value, 3) for value in region["range"]]
 
     # CHANNEL BLOCKAGES
-    # The router sees every macro as blocked from Metal2 to Metal5, so a channel is reached
-    # only through its east mouth. Soft blockages keep the global placer out of each channel
-    # except for a strip along the reference macro's pins, which holds its capture registers.
+    # Under Metal5 a channel is reached only through its east mouth. Soft blockages keep the
+    # global placer out of each channel except for a strip along the reference macro's pins,
+    # which holds its pin band (leaf buffers and read-data registers).
     strip = CAPTURE_ROWS * ROW_HEIGHT
     north, south = by_name["u_reference.u_ref_mem_0"], by_name["u_reference.u_ref_mem_2"]
     west_end = south["x"] + south["width"]
@@ -211,6 +214,27 @@ def main():
         [north["x"], diff["y"] + diff["height"], west_end, north["y"] - strip],
     ]
     soft_blockages = [[round(value, 3) for value in box] for box in soft_blockages]
+
+    # SRAM PIN INTERFACE
+    # Every macro has its pins on one long edge. The first rows along it stay empty, so
+    # that each pin has room for its access and for jogs to its driver. The rows beyond
+    # them hold a leaf buffer for each driven input and the register of each read-data
+    # output (pin_interface.tcl), so that no net to or from a macro pin leaves the band.
+    # The band is as deep as the capture strip in the west column's channels.
+    bands = []
+    for macro in macros:
+        faces_south = macro["orient"] == "R0"
+        edge = macro["y"] if faces_south else macro["y"] + macro["height"]
+        step = -ROW_HEIGHT if faces_south else ROW_HEIGHT
+        access_end = edge + step * ACCESS_ROWS
+        leaf_end = access_end + step * LEAF_ROWS
+        box = lambda a, b: [round(macro["x"], 3), round(min(a, b), 3),
+                            round(macro["x"] + macro["width"], 3), round(max(a, b), 3)]
+        bands.append({"name": macro["name"], "edge_y": round(edge, 3),
+                      "faces": "south" if faces_south else "north",
+                      "access": box(edge, access_end), "leaf": box(access_end, leaf_end)})
+    if ACCESS_ROWS + LEAF_ROWS > CAPTURE_ROWS:
+        sys.exit("floorplan.py: the SRAM pin bands are deeper than the capture strips")
 
     plan = {
         "sizing": dict(sizing, channels_um=channels, keepout_um=KEEPOUT, margin_um=[MARGIN_X, MARGIN_Y],
@@ -221,6 +245,7 @@ def main():
         "macros": macros,
         "pins": pins,
         "soft_blockages": soft_blockages,
+        "sram_bands": bands,
     }
     with open(args.output, "w") as output:
         json.dump(plan, output, indent=2)

@@ -15,11 +15,11 @@ flow_orfs      = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 flow_synth_inputs     := flow/config.mk $(wildcard constraints/*.sdc)
 flow_floorplan_inputs := flow/config.mk flow/floorplan.py flow/outline.tcl flow/post_floorplan.tcl \
                          flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/post_place.tcl
+flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_interface.tcl flow/pin_release.tcl flow/post_place.tcl
 flow_cts_inputs       := flow/config.mk flow/post_cts.tcl flow/clock_leaves.tcl $(wildcard constraints/*.sdc)
 flow_grt_inputs       := flow/config.mk flow/pre_groute.tcl
 flow_route_inputs     := flow/config.mk
-flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl
+flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/sram_pin_report.tcl
 flow_final_inputs     := flow/config.mk
 
 # HASH STAMPS
@@ -150,13 +150,20 @@ check-place: $(flow_build)/place.done
 	    RUN_LOG_NAME_STEM=check_place_$$(basename $$sdc .sdc) || exit 1; \
 	done
 
-# The check must also reject a configuration that routes signals above Metal5.
-check-floorplan: $(flow_build)/place.done
+# The check must also reject a configuration that routes signals above Metal5, and the
+# floorplan database, where no SRAM pin has its leaf buffer or register yet.
+floorplan_stage    ?= place
+floorplan_database ?= $(flow_results)/3_place.odb
+check-floorplan: $(flow_build)/$(floorplan_stage).done
 	python3 scripts/check_floorplan.py --config flow/config.mk \
-	  --synth $(flow_results)/1_synth.odb --placed $(flow_results)/3_place.odb
+	  --synth $(flow_results)/1_synth.odb --placed $(floorplan_database)
 	if python3 scripts/check_floorplan.py --config tests/cases/floorplan/wrong_layer.mk \
 	  --synth $(flow_results)/1_synth.odb --placed $(flow_results)/3_place.odb > $(flow_build)/check_floorplan_bad.log; then \
 	  echo "check_floorplan.py accepted tests/cases/floorplan/wrong_layer.mk"; exit 1; \
+	fi
+	if python3 scripts/check_floorplan.py --config flow/config.mk --sram-only \
+	  --synth $(flow_results)/1_synth.odb --placed $(flow_results)/2_floorplan.odb > $(flow_build)/check_floorplan_sram_bad.log; then \
+	  echo "check_floorplan.py accepted the SRAM pins of 2_floorplan.odb"; exit 1; \
 	fi
 
 flow-always:

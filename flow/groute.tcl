@@ -38,5 +38,7 @@ puts $summary
 set file [open $::env(REPORTS_DIR)/3_groute.rpt w]
 puts $file $summary
 close $file
+source $::env(SLD_FLOW_DIR)/sram_pin_report.tcl
+sram_pin_report $::env(REPORTS_DIR)/3_groute.rpt
 tee -file $::env(REPORTS_DIR)/3_groute.rpt -append {report_checks -scenes slow -path_delay max \
   -group_path_count 10 -endpoint_path_count 1 -format end}

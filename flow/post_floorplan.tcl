@@ -47,3 +47,11 @@ foreach box [dict get $plan soft_blockages] {
   set blockage [odb::dbBlockage_create $block $left $bottom $right $top]
   $blockage setSoft
 }
+
+# SRAM PIN ACCESS
+# Hard blockages keep every cell, the tree's and repair's too, out of the rows along
+# each macro's pin edge.
+foreach band [dict get $plan sram_bands] {
+  lassign [lmap value [dict get $band access] {expr {round($value * $dbu)}}] left bottom right top
+  odb::dbBlockage_create $block $left $bottom $right $top
+}

@@ -1,3 +1,15 @@
+# PIN CELLS RELEASED
+# The leaf buffers and diodes at the SRAM pins were FIRM through the first legalization.
+# From here repair may size them and legalization may move them like any cell.
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "Leaf buffers and diodes released: $released"
+
 # SETUP REPAIR
 # repair_design before this step fixes slews and loads only. Setup is repaired here on
 # placement parasitics, so that the tree starts from a placement that meets timing.

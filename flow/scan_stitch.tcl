@@ -59,6 +59,10 @@ proc serpentine {flops band_height upward} {
 # in x order, runs up the west half of its stripe and down the east half, and so starts
 # and ends near the scan pins on the south edge.
 set scan_enable [[$block findBTerm scan_en] getNet]
+set port_gate [[ord::get_db] findMaster sg13g2_and2_2]
+if {$port_gate eq "NULL"} {
+  utl::error FLW 912 "The scan output gate sg13g2_and2_2 is missing."
+}
 set flops [lsort -integer -index 1 $flops]
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -110,6 +114,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
-  $scan_out connect $previous
+  # Outside shift the chain's last flop holds functional data, which is unknown after
+  # reset wherever that data is. The port takes the flop through an AND with scan_en, so
+  # it is low whenever scan_en is, as in the RTL, and known once reset has acted.
+  set gate [odb::dbInst_create $block $port_gate "scan_out_gate_$chain"]
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $gate_net
+  lassign [[lindex $order end 0] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  $scan_out connect $gate_net
   puts "Scan chain $chain: $length flops, [[lindex $order 0 0] getName] to [[lindex $order end 0] getName]"
 }
+
+# The port gates join the supplies.
+global_connect

@@ -29,6 +29,14 @@ REFERENCE = "u_reference.u_ref_mem_{}"
 DIFF = "u_dot.u_diff_mem"
 MAP = "u_window.u_map_mem"
 DELAY_CELL = re.compile(r"sg13g2_(buf|dlygate)\w*")
+PORT_GATE = re.compile(r"sg13g2_and2_\d+")
+PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap)\w*")
+# The pin band reaches 30 um from a macro's edge, and legalization moves a register there
+# by up to about 25 um. Before the band, registers lay up to 1.3 mm from their pins.
+PIN_REACH = 60.0           # um from an SRAM pin to its leaf driver or read register
+PORT_REACH = 100.0         # um from a stream port pin to its register
+ACCESS_DEPTH = 7.56        # um of access rows along an SRAM pin edge
+UNREGISTERED_PORTS = {"s_axis_tvalid", "m_axis_tready"}  # handshakes into logic, by the RTL
 
 failures = 0
 
@@ -245,8 +253,9 @@ def check_pins(block, keepout, boxes):
 
 
 # SCAN CHAINS
-def reach(net):
-    """Input pins and output ports fed by a net, seen through buffers and delay cells."""
+def reach(net, held=frozenset()):
+    """Input pins and output ports fed by a net, seen through buffers and delay cells, and
+    through an AND gate whose other input is one of the held nets (scan_en's)."""
     pins, ports = [], []
     pending, seen = [net], set()
     while pending:
@@ -259,11 +268,33 @@ def reach(net):
             if not iterm.isInputSignal():
                 continue
             inst = iterm.getInst()
-            if DELAY_CELL.fullmatch(inst.getMaster().getName()):
+            if DELAY_CELL.fullmatch(inst.getMaster().getName()) or held_gate(inst, iterm, held):
                 pending.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
             else:
                 pins.append(iterm)
     return pins, ports
+
+
+def held_gate(inst, iterm, held):
+    if not PORT_GATE.fullmatch(inst.getMaster().getName()):
+        return False
+    others = [other for other in inst.getITerms() if other.isInputSignal() and other.getMTerm().getName() != iterm.getMTerm().getName()]
+    return len(others) == 1 and others[0].getNet() is not None and others[0].getNet().getId() in held
+
+
+def held_nets(block):
+    """Nets of scan_en, seen through buffers."""
+    enable = block.findBTerm("scan_en")
+    nets, pending = set(), [enable.getNet() if enable else None]
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in nets:
+            continue
+        nets.add(net.getId())
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and DELAY_CELL.fullmatch(iterm.getInst().getMaster().getName()):
+                pending.extend(out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal())
+    return frozenset(nets)
 
 
 def is_scan(inst):
@@ -282,9 +313,15 @@ def trace(block, chain, limit):
         return [], "scan ports missing"
     order = []
     seen = set()
+    held = held_nets(block)
     net = scan_in.getNet()
     while True:
         pins, ports = reach(net)
+        if order:
+            # After the first flop the chain may reach its port through the scan_en gate.
+            _, gated = reach(net, held)
+            if scan_out in gated and scan_out not in ports:
+                ports = ports + [scan_out]
         flops = pins_named(pins, "SCD")
         if scan_out in ports and not flops and order:
             return order, ""
@@ -330,12 +367,118 @@ def check_chains(block):
     report(not missing, f"all {len(scan_flops)} scan flops in a chain", f"{len(missing)} left out" if missing else "")
 
 
+# SRAM PIN INTERFACE
+# Every driven SRAM input is driven from a cell within PIN_REACH of the pin, every SRAM
+# output goes to one register's D pin within PIN_REACH, and no cell stands in the access
+# rows along a macro's pin edge. Stream port registers stand within PORT_REACH of their pins.
+def centre(box):
+    return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def distance(block, first, second):
+    return microns(block, abs(first[0] - second[0]) + abs(first[1] - second[1]))
+
+
+def check_sram_pins(block):
+    far_inputs, far_outputs, blocked = [], [], []
+    worst_input = worst_output = 0.0
+    inputs = outputs = 0
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    for macro in macros:
+        for iterm in macro.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() != "SIGNAL" or iterm.getMTerm().getName().endswith("_CLK"):
+                continue
+            pin = centre(iterm.getBBox())
+            name = f"{macro.getName()}/{iterm.getMTerm().getName()}"
+            if iterm.isInputSignal():
+                drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+                if len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("sg13g2_tie"):
+                    continue
+                inputs += 1
+                reach_um = (distance(block, pin, centre(drivers[0].getInst().getBBox()))
+                            if len(drivers) == 1 and drivers[0].getInst().isPlaced() else float("inf"))
+                worst_input = max(worst_input, reach_um)
+                if reach_um > PIN_REACH:
+                    far_inputs.append(name)
+            elif iterm.isOutputSignal():
+                outputs += 1
+                loads = [other for other in net.getITerms() if other.isInputSignal()]
+                reach_um = (distance(block, pin, centre(loads[0].getInst().getBBox()))
+                            if len(loads) == 1 and loads[0].getMTerm().getName() == "D"
+                            and loads[0].getInst().isPlaced() else float("inf"))
+                worst_output = max(worst_output, reach_um)
+                if reach_um > PIN_REACH:
+                    far_outputs.append(name)
+        box = box_um(block, macro.getBBox())
+        if macro.getOrient() == "R0":
+            band = [box[0], box[1] - ACCESS_DEPTH, box[2], box[1]]
+        else:
+            band = [box[0], box[3], box[2], box[3] + ACCESS_DEPTH]
+        blocked += [inst.getName() for inst in block.getInsts()
+                    if inst.isPlaced() and not inst.getMaster().isBlock()
+                    and not PHYSICAL_ONLY.fullmatch(inst.getMaster().getName())
+                    and overlaps(box_um(block, inst.getBBox()), band)]
+    report(inputs > 0 and not far_inputs, f"{inputs} driven SRAM inputs driven from within {PIN_REACH:.0f} um",
+           f"worst {worst_input:.1f} um; {len(far_inputs)} farther, such as {', '.join(far_inputs[:3])}")
+    report(outputs > 0 and not far_outputs, f"{outputs} SRAM outputs registered within {PIN_REACH:.0f} um",
+           f"worst {worst_output:.1f} um; {len(far_outputs)} farther, such as {', '.join(far_outputs[:3])}")
+    report(bool(macros) and not blocked, f"access rows along the SRAM pin edges free of cells",
+           f"{len(blocked)} cells, such as {', '.join(blocked[:3])}" if blocked else f"{ACCESS_DEPTH} um deep")
+
+
+def check_port_registers(block):
+    far, count = [], 0
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        if not (name.startswith("s_axis_") or name.startswith("m_axis_")) or name in UNREGISTERED_PORTS:
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            far.append(f"{name} unplaced")
+            continue
+        pin = centre(boxes[0])
+        registers = []
+        if bterm.getIoType() == "INPUT":
+            pins, _ = reach(bterm.getNet())
+            registers = [iterm.getInst() for iterm in pins if iterm.getMTerm().getName() == "D"]
+        else:
+            net = bterm.getNet()
+            for _ in range(8):
+                drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+                if len(drivers) != 1:
+                    break
+                inst = drivers[0].getInst()
+                if drivers[0].getMTerm().getName() in ("Q", "Q_N"):
+                    registers = [inst]
+                    break
+                if not DELAY_CELL.fullmatch(inst.getMaster().getName()):
+                    break
+                net = next((iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()), None)
+        count += 1
+        nearest = min((distance(block, pin, centre(inst.getBBox())) for inst in registers), default=float("inf"))
+        if nearest > PORT_REACH:
+            far.append(f"{name} {nearest:.0f} um")
+    report(count > 0 and not far, f"{count} stream ports registered within {PORT_REACH:.0f} um of their pins",
+           ", ".join(far[:4]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan checks of the placed etamine_sld.")
     parser.add_argument("--config", required=True, help="ORFS design configuration")
     parser.add_argument("--synth", required=True, help="synthesized database (1_synth.odb)")
     parser.add_argument("--placed", required=True, help="placed database (3_place.odb)")
+    parser.add_argument("--sram-only", action="store_true", help="only the SRAM pin and port register checks")
     args = parser.parse_args()
+
+    if args.sram_only:
+        if not os.path.isfile(args.placed):
+            sys.exit(f"check_floorplan: {args.placed} is missing")
+        _, block = load(args.placed)
+        check_sram_pins(block)
+        check_port_registers(block)
+        print(f"{failures} of the SRAM pin checks failed" if failures else "SRAM pin checks passed")
+        sys.exit(1 if failures else 0)
 
     for path in (args.config, args.synth, args.placed):
         if not os.path.isfile(path):
@@ -350,6 +493,8 @@ def main():
     boxes = check_macros(block, keepout)
     if boxes:
         check_pins(block, keepout, boxes)
+    check_sram_pins(block)
+    check_port_registers(block)
     check_chains(block)
 
     print(f"{failures} of the floorplan and scan checks failed" if failures else "Floorplan and scan checks passed")

@@ -323,6 +323,7 @@ class Design:
         self.flops = []
         self.gates = []
         self.links = {}
+        self.multi_input = []
         for value in (0, 1, X):
             self.drive(self.net((None, value)), CONSTANT, value, "a constant")
         for name, direction in netlist.ports.items():
@@ -340,6 +341,7 @@ class Design:
         functions = {}
         for cell, name, pins in netlist.instances:
             self.add_instance(cell, name, pins, library, functions)
+        self.link_held_gates()
         self.static = [None] * len(self.names)
         self.dynamic = [False] * len(self.names)
         self.values = {}
@@ -418,6 +420,41 @@ class Design:
             self.drive(output, LOGIC, (function, input_nets), f"{cell} {name}")
             if len(inputs) == 1 and function((0,)) != function((1,)) and X not in (function((0,)), function((1,))):
                 self.links[output] = (input_nets[0], function((0,)))
+            elif len(inputs) > 1:
+                self.multi_input.append((output, function, input_nets))
+
+    # A gate whose other inputs are all held by the shift inputs (such as scan_out's AND
+    # with scan_en) passes or inverts its one free input during shift, so it links the
+    # two nets like a buffer. Held values are traced back through links to their ports.
+    def held_value(self, net):
+        inversions, passed = 0, set()
+        while net in self.links and net not in passed:
+            passed.add(net)
+            net, inverting = self.links[net]
+            inversions += inverting
+        if self.kind[net] == INPUT and self.source[net] in SHIFT_INPUTS:
+            return SHIFT_INPUTS[self.source[net]] ^ (inversions % 2)
+        return None
+
+    def link_held_gates(self):
+        added = True
+        while added:
+            added = False
+            for output, function, input_nets in self.multi_input:
+                if output in self.links:
+                    continue
+                held = [self.held_value(net) for net in input_nets]
+                free = [index for index, value in enumerate(held) if value is None]
+                if len(free) != 1:
+                    continue
+                results = []
+                for value in (0, 1):
+                    values = list(held)
+                    values[free[0]] = value
+                    results.append(function(tuple(values)))
+                if results[0] != results[1] and X not in results:
+                    self.links[output] = (input_nets[free[0]], results[0])
+                    added = True
 
     def describe(self, net):
         return self.origin[net] or "nothing"

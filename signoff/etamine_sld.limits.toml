@@ -74,3 +74,17 @@ max = 4.0
 [[goal]]
 figure = "bench_stall_throughput_pct"    # ready low 30% of cycles in bursts up to 64
 min = 70
+
+# OUTLINE
+# Fixed at RTL freeze from the 52% starting utilization, 1.5:1 east to west.
+[[goal]]
+figure = "die_area_um2"
+max = 3732747                            # 2,356.80 x 1,583.82 um
+
+[[goal]]
+figure = "die_width_um"
+max = 2356.8
+
+[[goal]]
+figure = "die_height_um"
+max = 1583.82
