@@ -11,16 +11,21 @@ Views
 -----
 
 We build the views with ``make views`` from the routed database of the flow's final stage
-(``6_final.odb``). They are written to ``build/views/``, and the OpenROAD logs go to
-``build/views/logs/``. The GDS is the final stage's own ``6_final.gds``.
+(``6_final.odb``) and its extracted parasitics. They are written to ``build/views/``, and the
+logs of the OpenROAD sessions and of the read-backs go to ``build/views/logs/``. The abstract
+and the three timing models are also kept in ``views/``. ``make views-commit`` copies them
+there once the read-backs have passed, and sign-off holds the copies to the ones just built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 24 58
+   :widths: 18 30 52
 
    * - View
      - File
      - How it is made
+   * - Layout
+     - ``etamine_sld.gds``
+     - The final stage's ``6_final.gds``, which has the SRAM layouts merged
    * - Abstract
      - ``etamine_sld.lef``
      - ``write_abstract_lef``, with its obstructions replaced as described below
@@ -28,11 +33,12 @@ We build the views with ``make views`` from the routed database of the flow's fi
      - ``etamine_sld.v``
      - ``write_verilog`` without supply ports, fill cells and decap cells
    * - Constraints
-     - ``etamine_sld.sdc``
-     - ``constraints/func.sdc`` read on the final database and written flat by ``write_sdc``
+     - ``etamine_sld_func.sdc``, ``etamine_sld_shift.sdc``, ``etamine_sld_capture.sdc``
+     - Each mode's SDC from ``constraints/`` read on the final database and written flat by
+       ``write_sdc``
    * - Parasitics
      - ``etamine_sld.spef``
-     - ``extract_parasitics`` with the kit's OpenRCX rules
+     - ``extract_parasitics`` with the kit's OpenRCX rules and sign-off's via resistances
    * - Timing models
      - ``etamine_sld_slow.lib``, ``etamine_sld_typ.lib``, ``etamine_sld_fast.lib``
      - ``write_timing_model`` on the extracted parasitics, one corner per OpenROAD session
@@ -56,6 +62,65 @@ The models are written at the kit's three corners. The SRAM macros have no fast 
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C
+
+A copy of a final database can stand in for the flow's own, for example while the flow runs:
+
+.. code-block:: shell
+
+   make views views_ready= views_odb=COPY/6_final.odb views_gds=COPY/6_final.gds views_dir=build/views_dev
+
+Read-back
+~~~~~~~~~
+
+``make views`` reads every view back with the tool that the chip's flow uses, and fails on
+any problem. A check passes only when it prints its last line. A warning, an error, a
+crash or a time-out fails it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - View
+     - Read by
+     - Checked
+   * - Layout
+     - KLayout
+     - A single top cell of the die's size, both SRAM layouts merged, no shape in the
+       keep-out besides the cell boundary
+   * - Abstract
+     - OpenROAD, after the kit's ``sg13g2_tech.lef``
+     - Size equal to the die, signal pins on the die's edges on Metal1 to Metal5, ``VDD``
+       and ``VSS`` on TopMetal1 only, obstructions on Metal1 to Metal5, nothing on TopMetal2,
+       no pin or obstruction in the keep-out
+   * - Netlist
+     - ``scripts/views_check_pins.py``, with the abstract
+     - Every port of the module is a signal pin of the abstract with the same direction,
+       and every signal pin is a port
+   * - Timing models
+     - OpenSTA, with the netlist and the kit's libraries of the corner
+     - The cell is found in a library of the corner's name, at the corner's voltage and
+       temperature, its pins equal the netlist's ports, and it has setup, hold and
+       clock-to-output arcs
+   * - Constraints and parasitics
+     - OpenSTA, with the netlist at the typical corner
+     - No ``source`` and no ``$`` outside braces in the SDC, every net's driver annotated
+       from the SPEF, and the worst setup and hold slack printed
+
+The cases in ``tests/cases/views/`` show that the checks see a fault. Each carries one, and
+the target fails unless the check rejects it with the message for that fault:
+
+- a layout with metal in the keep-out, and one with an SRAM cell left empty,
+- a signal pin on TopMetal2,
+- an obstruction and a ``VDD`` strap in the keep-out,
+- an abstract of the wrong size,
+- a pin whose direction differs from the netlist's,
+- a timing model without one bit of a bus,
+- an SDC that sources a file, and one that uses a variable,
+- a SPEF without one of the nets.
+
+The keep-out that the checks use runs from the southwest corner of the layout's routing
+blockage to the die's corner. It holds the 220 x 220 um square at the core's corner and the
+margin between core and die.
 
 Abstract
 ~~~~~~~~
@@ -83,11 +148,11 @@ the slow model's, which would hide hold misses at the top.
 - ``write_timing_model`` sets port delays, port loads and derates aside, so the models carry
   no derate and no clock uncertainty. The chip applies its own.
 - The functional SDC holds ``scan_en`` and ``test_mode`` at 0, so neither has arcs. Scan
-  shift and capture at 25 MHz are not covered by the models. The block's own sign-off times
-  them with ``constraints/shift.sdc`` and ``constraints/capture.sdc``.
+  shift and capture at 25 MHz are not covered by the models. The chip times them with
+  ``etamine_sld_shift.sdc`` and ``etamine_sld_capture.sdc`` on the netlist and SPEF.
 - The supply ports come out of ``write_timing_model`` as signal inputs. We rewrite them as
   ``pg_pin`` groups with a voltage map at the corner's voltage, and set the cell area to the
-  die's footprint. Each model is read back before the step ends.
+  die's footprint.
 
 Netlist and parasitics
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -95,16 +160,39 @@ Netlist and parasitics
 The netlist leaves out cells without a signal pin (fill and decap). Antenna diodes stay,
 because the SPEF names their pins, and so do tie cells.
 
-The kit's extraction rules hold a single process corner, so we write one SPEF and it serves
-all three corners. Wire RC therefore does not vary between the models.
+The SPEF comes from the same extraction as sign-off, the kit's
+``IHP_rcx_patterns.rules`` with the via cut resistances below set on the technology layers
+first. The rules hold a single process corner, so we write one SPEF and it serves all three
+corners. Wire RC therefore does not vary between the models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cut layer
+     - Resistance per cut
+   * - Cont
+     - 22.0 ohm
+   * - Via1 to Via4
+     - 20.0 ohm
+   * - TopVia1
+     - 4.0 ohm
+   * - TopVia2
+     - 2.2 ohm
 
 Constraints
 ~~~~~~~~~~~
 
-The SDC is the functional mode of ``constraints/func.sdc``, written flat so that it needs
-nothing from the repository. It is meant for the netlist with its SPEF. The port delays refer
-through ``-reference_pin`` to the clock pin of the register nearest the mean clock arrival at
-the block's registers, found at the typical corner.
+Each mode's SDC is read on the final database in an OpenROAD session of its own, with the
+SPEF and the typical corner, and written flat. The delivered files need nothing from the
+repository or from the sign-off installation that ``constraints/ports.sdc`` sources. They
+are meant for the netlist with its SPEF. The port delays refer through ``-reference_pin`` to
+the clock pin of the register nearest the mean clock arrival at the block's registers, found
+at the typical corner.
+
+Register names from synthesis hold a ``$``, and the reference pin is one of them.
+``write_sdc`` puts every name in braces, where Tcl substitutes nothing, so the read-back
+looks for ``$`` only outside braces.
 
 Port budgets
 ------------

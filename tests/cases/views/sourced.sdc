@@ -1,0 +1,7 @@
+###############################################################################
+# Created by write_sdc
+###############################################################################
+source constraints/clock.sdc
+current_design etamine_sld
+create_clock -name clk -period 9.7100 [get_ports {clk}]
+set_input_delay 4.4000 -clock [get_clocks {clk}] -max -add_delay [get_ports {data_in[0]}]
