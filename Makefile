@@ -62,12 +62,13 @@ check-scan: $(flow_build)/$(scan_stage).done
 	done
 
 # SIGN-OFF
-# Builds everything up to the GDS, runs the sign-off command on it, then the project's
-# own checks of the final layout. Every step runs, and the target fails if any failed.
+# Builds everything up to the GDS and the hand-off views, runs the sign-off command on
+# them, then the project's own checks of the final layout. Every step runs, and the
+# target fails if any failed.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT   ?= build/signoff/full
-signoff: $(flow_build)/final.done
+signoff: $(flow_build)/final.done views
 	failed=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory check-scan scan_stage=final \

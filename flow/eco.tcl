@@ -39,6 +39,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
+# Hold repair can turn a fanout buffer into a delay cell. In run 10 one such
+# sg13g2_dlygate4sd3_1 drove a 1.4 mm net at 311 fF against its 300 fF, so slew and load
+# are repaired once more after it.
+repair_design -slew_margin 10 -cap_margin 10
+
 # Unchanged cells are locked during legalization, so that only new and resized ones move.
 set unchanged {}
 foreach inst [$block getInsts] {
@@ -75,8 +80,14 @@ global_route -end_incremental
 # ROUTING
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+
+# The route after a diode repair can leave a new antenna on a net that it moved, as two
+# nets did in run 10's second round, so repair and routing alternate up to three times.
+set antenna_rounds 0
+while {[check_antennas] > 0 && $antenna_rounds < 3} {
+  repair_antennas
   detailed_route {*}$route_args
+  incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
