@@ -194,14 +194,81 @@ Register names from synthesis hold a ``$``, and the reference pin is one of them
 ``write_sdc`` puts every name in braces, where Tcl substitutes nothing, so the read-back
 looks for ``$`` only outside braces.
 
+Pins
+----
+
+The block has 285 signal pins and two supplies. Pins on the south edge are on Metal2, pins on
+the west and east edges on Metal3, all placed by the flow within the ranges below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Edge
+     - Pins
+     - Range
+   * - West
+     - ``s_axis_tdata[31:0]``, ``s_axis_tlast``, ``s_axis_tvalid``, ``s_axis_tready``
+     - between the map and diff memories
+   * - East
+     - ``m_axis_tdata[15:0]``, ``m_axis_tuser[1:0]``, ``m_axis_tlast``, ``m_axis_tvalid``,
+       ``m_axis_tready``
+     - below the keep-out
+   * - South
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
+       ``bist_*``
+     - east of the south macro row
+
+``doc/interface.rst`` gives every port's function and protocol.
+
+Clock and reset
+---------------
+
+``clk`` is the only clock, 103 MHz (9.71 ns) in functional operation. In test mode the chip
+muxes its 25 MHz (40 ns) scan clock onto the same pin. Sign-off times both with 0.05 ns of
+setup and 0.3 ns of hold uncertainty. The tree starts at the pin, and its insertion delay
+is in the timing models (a mean of 2.77 ns at the slow corner, run 11).
+
+``rst_n`` is asynchronous, active low, and enters a two-flop synchronizer. It must be held low
+for at least eight cycles of ``clk``. Four cover the synchronizer, the units' reset copies and
+one edge with the clock gates open, and the rest is margin for the first stage. In test mode
+``rst_n`` drives the pipeline reset directly.
+
+Scan
+----
+
+Eight chains of 702 and 703 scan flip-flops (5,618 in all) run from ``scan_in[i]`` to
+``scan_out[i]``. ``test_mode`` must be 1 for the whole test, and ``scan_en`` is 1 in shift and
+0 in capture. Each ``scan_out`` is its chain's last flip-flop ANDed with ``scan_en``, so it is
+low in capture and in functional operation. The reset synchronizer is not in a chain. A shift
+through every chain is simulated on the final layout (``make check-scan``).
+
+BIST
+----
+
+With ``bist_en`` high the six macros are reached through their own BIST ports, one at a time
+by ``bist_sel``. The procedure is:
+
+1. Raise ``bist_en`` and hold it. The pipeline is held in reset, and the first request that
+   takes effect is the one sampled four edges after ``bist_en`` is first sampled high.
+2. Give requests on ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and
+   ``bist_bm``, one per cycle. Read data appears on ``bist_dout`` as given in
+   ``doc/interface.rst``.
+3. Lower ``bist_en``. The pipeline leaves reset after the macros have left BIST mode. The
+   reference pattern must then be loaded again before the next frame.
+
+``test_mode`` must be static while BIST requests are given, and in test mode every memory
+enable is held low.
+
 Port budgets
 ------------
 
 Port delays count from the mean clock arrival at the block's registers. Every stream and
 BIST port is registered with no logic between the pin and the register, so the budget is
-what the chip may use outside the block. Note that placement does not yet hold these
-registers at their pins (some lie over 1 mm away), so the wire takes part of the block's
-side of each path. Drivers apply to inputs and loads to outputs.
+what the chip may use outside the block. The registers of the stream ports and of
+``bist_dout`` are placed at their pins (within 100 um, checked by ``make check-floorplan``).
+``s_axis_tvalid`` and ``m_axis_tready`` also reach handshake logic. Drivers apply to inputs
+and loads to outputs.
 
 .. list-table::
    :header-rows: 1
@@ -239,14 +306,36 @@ We assume the chip's feed points at both ends of every TopMetal1 strap, its nort
 ends, and the block's static drop is judged with its sources there. A chip grid that feeds
 the straps elsewhere needs that analysis repeated.
 
-Status
-------
+Keep-out
+--------
 
-So far the views have only been written from the clock-tree database (``4_cts.odb``) with
-estimated parasitics (``make views views_parasitics=estimated`` with ``views_odb`` and
-``views_ready`` pointing at that database), which exercises every step except extraction.
-On that database the netlist, SPEF and SDC read together in OpenSTA at the typical corner
-without a warning.
-Extraction, the routed views, timing at every corner and the static drop all wait for the
-final stage. The clock insertion delays and port capacitances of the final models come from
-``make views``.
+The 220 x 220 um square at the core's north-east corner, with the margin to the die's
+corner, holds no cell, row, power strap or routing of the block on any layer, and the
+abstract has no pin or obstruction there. The chip may place its process and temperature
+monitor in it and route to it on any layer.
+
+Antennas
+--------
+
+Sign-off's antenna check covers the block's own nets up to its pins. The abstract carries
+no antenna areas, since ``write_abstract_lef`` writes none, so the chip's antenna check does
+not see the gates behind the block's input pins. A long chip net into an input pin should get
+a diode next to the pin on the chip's side. The block's output pins are driven by its own
+cells, whose drains protect the chip's nets.
+
+IR drop
+-------
+
+With the chip's feed points at both ends of every TopMetal1 strap, the block's static drop on
+the sustained workload is 0.37% (4.48 mV) per rail (run 11). The chip's own grid adds to it.
+
+Known weaknesses
+----------------
+
+- The timing models come from one SPEF for all three corners, so wire capacitance is not
+  scaled as in sign-off (1.12 at slow, 0.88 at fast).
+- The clock tree is deep (insertion of 2.48 to 3.58 ns at the slow corner, run 11), and
+  the clock takes more than half of the block's power.
+- The strict reading of the antenna rule in which only a diode joined at or below a layer
+  protects a gate is not checked. In run 08 it found 84 markers at 18 SRAM input gates. Each
+  of those inputs has been driven through a nearby leaf buffer with a diode since run 10.

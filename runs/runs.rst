@@ -128,6 +128,25 @@ settings ended in commit ``6ab1f7d``.
      - 0
      - 2.183
 
+   * - 10
+     - ``c7c1067``
+     - SRAM pin band, two ECO rounds, full sign-off
+     - +0.188
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 2.235
+   * - 11
+     - ``17d7134``
+     - ECO with repeated antenna repair, full sign-off
+     - +0.097
+     - 0
+     - -0.018
+     - 0
+     - 0
+     - 2.235
+
 Records:
 
 - ``01_first_synthesis.rst``: cell count and the lane count
@@ -136,3 +155,5 @@ Records:
 - ``04_first_clock_tree.rst``: first clock tree, and the global route that failed after it
 - ``05_routable_clock_tree.rst``: the tree and global route that close
 - ``06_first_signoff.rst``: the first full sign-off on a routed GDS, and the ECO rounds
+- ``07_closure.rst``: the SRAM pin band, the scan output gates, the last ECO fixes and the
+  release run
