@@ -65,8 +65,8 @@ Known weaknesses:
   project, and no check covers that reading now. Every SRAM input is driven through a leaf
   buffer a few microns away with a diode beside it since run 10, which should leave little
   metal on those nets, but this was not measured.
-- The clock tree at the slow corner has insertion delays of about 2.5 to 3.4 ns and 0.9 ns
-  of register skew, and the clock takes about 19 of 34 mW (`runs/07_closure.rst`). The cause
+- The clock tree at the slow corner has insertion delays of 2.48 to 3.58 ns and 1.10 ns of
+  register skew, and the clock takes 19.5 of 33.9 mW (run 11, `runs/07_closure.rst`). The cause
   is the clock pin's corner position, the 200 um trunk spacing and a tree under each of the
   108 clock gates. It is left for power recovery after the release.
 - The timing models use one SPEF for all three corners, since the kit's extraction rules hold
@@ -82,9 +82,9 @@ on them, then the project's own checks of the final layout: the scan shift throu
 chain, the four-state reset check of the final netlist, the floorplan and SRAM pin checks
 and the clock report. The design is flat, so flat timing across a hierarchy does not apply.
 
-From RTL to the GDS the flow took about 100 minutes on 8 threads in run 10 and 11: synthesis
-2 minutes, floorplan 1, placement 12, clock tree 2, global route 11, detailed route 17, and
-the two ECO rounds with the final stage and the GDS 72 in run 11, most of it in the routes
+From RTL to the GDS the flow takes about two hours on 8 threads (runs 10 and 11): synthesis,
+floorplan and placement 14 minutes, clock tree 2, global route 11, detailed route 17, and the
+two ECO rounds with the final stage and the GDS 72 in run 11, most of it in the routes
 after the ECO's diode repairs. The sign-off command takes about 6 minutes without DRC, LVS and
 the RTL equivalence, and 18 minutes with them (run 11). The own checks on the final layout take
 about 10 minutes. All stages run on a fixed thread count (8, and 6 for the clock tree), and a
@@ -133,5 +133,5 @@ and the `signoff` command.
 
 The test command is `bash .ci/run`, which runs the function checks (coverage included), the
 placement, the global route trial and the checks on the placed design, and ends with a
-`ci: N passed, N failed` line. From a clean checkout of `3b77507` it took 19 minutes and gave
-8 passed, 0 failed. CI_SENTENCE
+`ci: N passed, N failed` line. From a clean checkout of `77d9493` with CI=true and an empty
+HOME it took 24 minutes and gave 8 passed, 0 failed.
