@@ -47,10 +47,16 @@ set loads [dict get $misses capacitance]
 set fanouts [dict get $misses fanout]
 source $::env(SLD_FLOW_DIR)/sram_pin_report.tcl
 set sram_misses [sram_pin_report $::env(REPORTS_DIR)/5_eco_sram_pins.rpt]
+# Pin cells are judged at the floorplan check's reach, and returned from a little less.
+package require json
+source $::env(SLD_FLOW_DIR)/pin_return.tcl
+set pin_reach 60.0
+set pin_return_reach 55.0
+set far_pins [llength [sld_far_pin_cells $block $pin_reach]]
 set clean [expr {$setup >= $::env(ECO_SETUP_GOAL) && $hold >= $::env(ECO_HOLD_GOAL)
-                 && $slews == 0 && $loads == 0 && $fanouts == 0 && $sram_misses == 0}]
-set summary [format "ECO round %d, before repair: setup %.3f ns, hold %.3f ns, %d slew (over 2.25 ns), %d load and %d fanout misses, %d SRAM pin misses: %s." \
-  $round $setup $hold $slews $loads $fanouts $sram_misses [expr {$clean ? "clean" : "repair"}]]
+                 && $slews == 0 && $loads == 0 && $fanouts == 0 && $sram_misses == 0 && $far_pins == 0}]
+set summary [format "ECO round %d, before repair: setup %.3f ns, hold %.3f ns, %d slew (over 2.25 ns), %d load and %d fanout misses, %d SRAM pin misses, %d pin cells over %.0f um: %s." \
+  $round $setup $hold $slews $loads $fanouts $sram_misses $far_pins $pin_reach [expr {$clean ? "clean" : "repair"}]]
 puts $summary
 set channel [open $::env(REPORTS_DIR)/5_eco_round.rpt w]
 puts $channel $summary
@@ -113,8 +119,15 @@ foreach inst [$block getInsts] {
     lappend unchanged $inst
   }
 }
+# Pin cells that stand too far from their SRAM pins go back to their bands, locked, and
+# the cells on their new sites move instead.
+set returned [sld_return_pin_cells $block $pin_return_reach]
+if {[llength $returned] > 0} {
+  sld_clear_returned_sites $block $returned
+}
+puts "ECO: [llength $returned] pin cells returned to their bands."
 detailed_placement
-foreach inst $unchanged {
+foreach inst [concat $unchanged $returned] {
   $inst setPlacementStatus PLACED
 }
 

@@ -18,7 +18,8 @@ flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/
 flow_cts_inputs       := flow/config.mk flow/post_cts.tcl flow/clock_leaves.tcl $(wildcard constraints/*.sdc)
 flow_grt_inputs       := flow/config.mk flow/pre_groute.tcl
 flow_route_inputs     := flow/config.mk
-flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/sram_pin_report.tcl
+flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/sram_pin_report.tcl \
+                         flow/pin_return.tcl
 flow_final_inputs     := flow/config.mk
 
 # HASH STAMPS
