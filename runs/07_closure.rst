@@ -424,6 +424,62 @@ rows. A ``make signoff`` from a clean checkout of it, with ``build/`` holding ru
      - 26, 13
      - 26, 14
 
+Exclusive region over the pin bands
+-----------------------------------
+
+The fourth attempt kept other cells out of the bands at their cause, in placement. An
+exclusive ``dbRegion`` over the six bands' leaf rows, with the leaf buffers, diodes and
+read-data registers in its group, was made in ``pin_release.tcl`` after global placement
+(made before it, global placement diverged, ``GPL-0304``). Legalization then moved the
+other cells out. Three trials ran from that placement through global routing, on 8 threads
+(6 for the tree), outside the flow:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Trial
+     - Region only
+     - Region and SRAM clock buffers
+     - Region removed before global route
+   * - Worst pin cell after the tree, input and output
+     - 32.0 and 45.9 um
+     - 32.0 and 45.9 um
+     - the same tree database
+   * - Setup after the tree, placement parasitics
+     - +0.237 ns
+     - +0.237 ns
+     - the same tree database
+   * - Hold endpoints at global route (run 10: 416)
+     - 838, -67.4 ns
+     - 908, -110.4 ns
+     - 909, -110.0 ns
+   * - Hold repair at global route
+     - held at -0.173 ns on ``A_ADDR[6]`` of the map memory
+     - held at -0.119 ns on ``u_reference.next_high[204]/D``
+     - held at -0.119 ns on ``u_reference.next_high[139]/SCD``
+   * - End
+     - ``GRT-0232`` after about 810 iterations, 48 min
+     - ``GRT-0232`` after about 720 iterations, 31 min
+     - ``GRT-0232`` after about 790 iterations, 33 min
+
+The first trial's worst endpoint was read on its tree database with a global route in a
+session of its own. At fast the map memory's hold time was 0.522 ns on route estimates
+against 0.338 ns on placement parasitics, since the tree had put the clock pins of the map
+memory and REF 2 on one leaf at (396.0, 491.4) um, midway between the two macros and 141 um
+from the map memory's ``A_CLK``; in run 10 a delay buffer stood 10 um from that pin. The
+SRAMs' hold time grows with the slew at their clock pin. The second trial therefore gave each
+macro whose clock driver stood over 40 um from its clock pin a buffer of its own outside its
+band (five of six, drivers 48 to 151 um away). That moved the held endpoint from the SRAM
+pin to a register, ``u_reference.next_high[204]``, whose hold path from a read-data
+register met by 0.260 ns on placement parasitics and missed by 0.119 ns on route estimates.
+The third trial removed the region before global routing, so that hold repair could put its
+delay cells into the bands: the hold figures were the same and the incremental route
+stopped in the same way. The cause of the congestion lies in the placement that the region
+gives, not in the region at routing; global placement with the pin cells fixed (run 11's
+FIRM trial, 730 endpoints, ``GRT-0232``) ended the same way. None of the three is part of
+the flow.
+
 Next
 ----
 
