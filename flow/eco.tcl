@@ -53,10 +53,12 @@ source $::env(SLD_FLOW_DIR)/pin_return.tcl
 set pin_reach 60.0
 set pin_return_reach 55.0
 set far_pins [llength [sld_far_pin_cells $block $pin_reach]]
-set clean [expr {$setup >= $::env(ECO_SETUP_GOAL) && $hold >= $::env(ECO_HOLD_GOAL)
-                 && $slews == 0 && $loads == 0 && $fanouts == 0 && $sram_misses == 0 && $far_pins == 0}]
+set timing_clean [expr {$setup >= $::env(ECO_SETUP_GOAL) && $hold >= $::env(ECO_HOLD_GOAL)
+                        && $slews == 0 && $loads == 0 && $fanouts == 0 && $sram_misses == 0}]
+set clean [expr {$timing_clean && $far_pins == 0}]
 set summary [format "ECO round %d, before repair: setup %.3f ns, hold %.3f ns, %d slew (over 2.25 ns), %d load and %d fanout misses, %d SRAM pin misses, %d pin cells over %.0f um: %s." \
-  $round $setup $hold $slews $loads $fanouts $sram_misses $far_pins $pin_reach [expr {$clean ? "clean" : "repair"}]]
+  $round $setup $hold $slews $loads $fanouts $sram_misses $far_pins $pin_reach \
+  [expr {$clean ? "clean" : ($timing_clean ? "return pin cells" : "repair")}]]
 puts $summary
 set channel [open $::env(REPORTS_DIR)/5_eco_round.rpt w]
 puts $channel $summary
@@ -82,32 +84,36 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# A clock route that has to pass around a macro gave register clock pins up to 300 ps of
-# slew at typical, which placement parasitics did not show. The distant sinks get their
-# own buffers again, judged on the extracted wires.
-set ::leaf_parasitics_extracted 1
-source $::env(SLD_FLOW_DIR)/clock_leaves.tcl
+# A round whose timing and electrical judgement is clean repairs nothing, and only returns
+# pin cells (below).
+if {!$timing_clean} {
+  # A clock route that has to pass around a macro gave register clock pins up to 300 ps of
+  # slew at typical, which placement parasitics did not show. The distant sinks get their
+  # own buffers again, judged on the extracted wires.
+  set ::leaf_parasitics_extracted 1
+  source $::env(SLD_FLOW_DIR)/clock_leaves.tcl
 
-# New nets have no extracted parasitics in this session, so repair sees their wires as
-# free. With sg13g2_buf_1 allowed, a repeater of the first round drove 280 fF to an SRAM
-# pin at 2.4 ns. Small buffers are left out, and the ECO runs twice, so that the second
-# round sees the first round's wires extracted.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+  # New nets have no extracted parasitics in this session, so repair sees their wires as
+  # free. With sg13g2_buf_1 allowed, a repeater of the first round drove 280 fF to an SRAM
+  # pin at 2.4 ns. Small buffers are left out, and the ECO runs twice, so that the second
+  # round sees the first round's wires extracted.
+  set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
 
-# Hold repair can turn a fanout buffer into a delay cell. In run 10 one such
-# sg13g2_dlygate4sd3_1 drove a 1.4 mm net at 311 fF against its 300 fF, so slew and load
-# are repaired once more after it. Repair sees no wire on a net without extracted
-# parasitics: in run 11 it found 75 slew misses and changed nothing. This last repair
-# therefore runs on placement estimates, which model every net, new ones too. Timing was
-# repaired above on the extracted wires, and the next round judges the result. Sizes stay
-# within each cell's footprint, so that no delay cell of hold repair becomes a buffer: on
-# run 11's database a round without that turned hold12435 from sg13g2_dlygate4sd3_1 into
-# sg13g2_buf_4, and hold fell to -0.285 ns at A_BIST_BM[57] of REF 2.
-estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+  # Hold repair can turn a fanout buffer into a delay cell. In run 10 one such
+  # sg13g2_dlygate4sd3_1 drove a 1.4 mm net at 311 fF against its 300 fF, so slew and load
+  # are repaired once more after it. Repair sees no wire on a net without extracted
+  # parasitics: in run 11 it found 75 slew misses and changed nothing. This last repair
+  # therefore runs on placement estimates, which model every net, new ones too. Timing was
+  # repaired above on the extracted wires, and the next round judges the result. Sizes stay
+  # within each cell's footprint, so that no delay cell of hold repair becomes a buffer: on
+  # run 11's database a round without that turned hold12435 from sg13g2_dlygate4sd3_1 into
+  # sg13g2_buf_4, and hold fell to -0.285 ns at A_BIST_BM[57] of REF 2.
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+}
 
 # Unchanged cells are locked during legalization, so that only new and resized ones move.
 set unchanged {}
@@ -120,8 +126,15 @@ foreach inst [$block getInsts] {
   }
 }
 # Pin cells that stand too far from their SRAM pins go back to their bands, locked, and
-# the cells on their new sites move instead.
-set returned [sld_return_pin_cells $block $pin_return_reach]
+# the cells on their new sites move instead. This happens only in a round whose timing
+# and electrical judgement is clean, and that round repairs nothing else. With 44 pin
+# cells returned beside the first round's 700 repairs, that round's detailed route still
+# had 388 violations after 80 minutes, one thread busy 14 minutes an iteration; run 12's
+# whole first round took 58 minutes.
+set returned {}
+if {$timing_clean} {
+  set returned [sld_return_pin_cells $block $pin_return_reach]
+}
 if {[llength $returned] > 0} {
   sld_clear_returned_sites $block $returned
 }

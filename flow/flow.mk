@@ -102,7 +102,7 @@ $(flow_build)/route.done: $(flow_build)/route.hash
 # The goals leave 20 ps for the difference between this extraction and sign-off's.
 # After the last round the database goes on as it is, and sign-off judges it.
 flow_root       := $(flow_build)/results/ihp-sg13g2/etamine_sld
-flow_eco_rounds := 4
+flow_eco_rounds := 6
 flow_eco_goals  := ECO_SETUP_GOAL=0.02 ECO_HOLD_GOAL=0.02
 flow_eco_rcx    := ECO_RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
