@@ -227,7 +227,7 @@ Clock and reset
 ``clk`` is the only clock, 103 MHz (9.71 ns) in functional operation. In test mode the chip
 muxes its 25 MHz (40 ns) scan clock onto the same pin. Sign-off times both with 0.05 ns of
 setup and 0.3 ns of hold uncertainty. The tree starts at the pin, and its insertion delay
-is in the timing models (a mean of 2.75 ns at the slow corner, run 12).
+is in the timing models (a mean of 2.75 ns at the slow corner, run 13).
 
 ``rst_n`` is asynchronous, active low, and enters a two-flop synchronizer. It must be held low
 for at least eight cycles of ``clk``. Four cover the synchronizer, the units' reset copies and
@@ -327,20 +327,17 @@ IR drop
 -------
 
 With the chip's feed points at both ends of every TopMetal1 strap, the block's static drop on
-the sustained workload is 0.37% (4.48 mV) per rail (run 12). The chip's own grid adds to it.
+the sustained workload is 0.37% (4.48 mV) per rail (run 13). The chip's own grid adds to it.
 
 Known weaknesses
 ----------------
 
 - The timing models come from one SPEF for all three corners, so wire capacitance is not
   scaled as in sign-off (1.12 at slow, 0.88 at fast).
-- The clock tree is deep (insertion of 2.49 to 3.36 ns at the slow corner, run 12), and
+- The clock tree is deep (insertion of 2.49 to 3.38 ns at the slow corner, run 13), and
   the clock takes more than half of the block's power.
 - The strict reading of the antenna rule in which only a diode joined at or below a layer
   protects a gate is not checked. In run 08 it found 84 markers at 18 SRAM input gates. Each
   of those inputs has been driven through a nearby leaf buffer with a diode since run 10.
-- Setup closes with 25 ps and hold with 35 ps at sign-off (run 12), so a chip-level
+- Hold closes with 31 ps at sign-off (setup with 138 ps, run 13), so a chip-level
   extraction that differs from the block's own can use up the margin at the block's ports.
-- The leaf buffers and read-data registers of the SRAM pins drift up to 110 um from their
-  pins after placement (run 12). Every SRAM pin meets its own limits, but the block's own
-  floorplan check fails, and the item stays open.

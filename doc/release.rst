@@ -1,12 +1,88 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Etamine-SLD is commit ``71d8f02``. It holds the frozen RTL of ``7911563``,
+the flow that built run 13, and the hand-off views of run 13 under ``views/``. It is signed
+off: the sign-off command passes and so do the project's own checks of the final layout.
+The change from 1.0 is in the ECO only (``flow/eco.tcl``, ``flow/pin_return.tcl``): a round
+of its own returns the SRAM pin cells that legalization had moved away from their pins, and
+the rounds after it repair and judge what that moved. The RTL, constraints, floorplan and
+every stage up to detailed routing are those of 1.0.
+
+We ran ``make signoff`` from a clean checkout of ``71d8f02`` on 8 threads. Its ``build/``
+held run 13's stages, whose input hashes matched, so the flow stages were not run again.
+The views were rebuilt, the sign-off command ran in full, and the project's own checks ran on
+the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``signoff run``, the only level
+     - ``SIGNOFF PASS``, 30 checks passed
+   * - Views rebuilt equal to ``views/``
+     - pass
+   * - Scan shift through the 8 chains of the final layout
+     - pass
+   * - Four-state reset check of the final netlist
+     - pass
+   * - Floorplan and SRAM pin band check of the final layout
+     - pass, every SRAM pin within 60 um of its cell (worst 54.5 um)
+   * - ``signoff/pending``
+     - empty
+   * - Wall time of ``make signoff``
+     - 21.0 minutes on 8 threads
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Run 13 (1.1)
+     - Run 12 (1.0)
+   * - Setup, slow corner
+     - +0.138 ns
+     - +0.025 ns
+   * - Hold, fast corner
+     - +0.031 ns
+     - +0.035 ns
+   * - ``bench_cycles_per_pixel``
+     - 4.0
+     - 4.0
+   * - ``bench_stall_throughput_pct``
+     - 73.1, output bit-exact against the model
+     - 73.1, bit-exact
+   * - Placed cells, utilization
+     - 61,330, 61.3%
+     - 61,303, 61.3%
+   * - Power on the sustained workload, typical
+     - 33.9 mW, of it 19.5 mW clock
+     - 33.9 mW, 19.5 mW clock
+   * - Static IR drop
+     - 0.37% (4.48 mV)
+     - 0.37% (4.48 mV)
+   * - SRAM pin cells over 60 um from their pins
+     - 0
+     - 40
+
+The views changed from 1.0 in their Liberty timing only (183, 178 and 196 entries at slow,
+typical and fast); the LEF abstract is the same. The README lists the targets with their limits, and
+the known weaknesses.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Etamine-SLD is commit ``516fd1c``. It holds the frozen RTL of ``7911563``, the
 flow that built run 12, and the hand-off views of run 12 under ``views/``. The commits after
-it change documents only.
+it up to ``17b4ec0`` change documents only.
 
-What is signed off
-------------------
+What was signed off
+~~~~~~~~~~~~~~~~~~~
 
 We ran ``make signoff`` from a clean checkout of ``516fd1c`` on 8 threads (6 for the clock
 tree). Its ``build/`` held run 12's stages, whose input hashes matched, so the flow stages were
@@ -32,18 +108,18 @@ checks ran on the final layout.
    * - Wall time of ``make signoff``
      - 23.6 minutes on 8 threads
 
-The floorplan check is the project's own, and it stays open in ``signoff/pending`` after
-three attempts (``runs/07_closure.rst``). By the project's rule the design is therefore not
-signed off. Every SRAM pin meets its own slew and load limits in sign-off, so the misses do
+The floorplan check is the project's own, and at 1.0 it stayed open in ``signoff/pending``
+after three attempts (``runs/07_closure.rst``). By the project's rule release 1.0 was
+therefore not signed off; release 1.1 closes the item. Every SRAM pin meets its own slew and load limits in sign-off, so the misses do
 not reach the macros' electrical limits.
 
-The flow from RTL to the GDS takes about two and a quarter hours on 8 threads. Run 12 was
+At 1.0 the flow from RTL to the GDS took about two and a quarter hours on 8 threads. Run 12 was
 built in two parts: its stages up to detailed routing are run 10's, which a clean build of
 ``17d7134`` reproduced exactly, and its ECO, final stage, views and sign-off ran in the
 working checkout of ``15e3545``. The flow files of ``15e3545`` and ``516fd1c`` are the same.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -480,17 +480,121 @@ gives, not in the region at routing; global placement with the pin cells fixed (
 FIRM trial, 730 endpoints, ``GRT-0232``) ended the same way. None of the three is part of
 the flow.
 
+Pin cells returned in the ECO
+-----------------------------
+
+The fifth attempt returns the pin cells in the ECO, now with room for them
+(``flow/pin_return.tcl``). Each round judges the distance from every SRAM pin to its leaf
+buffer or read-data register as the floorplan check does, and a round is clean only with
+none over 60 um. A pin cell over 55 um goes to the free span nearest its pin in its band's
+leaf rows, where no other pin cell, diode or fixed cell stands, and is locked there; the
+other cells on that span are unlocked, so that the round's legalization moves them away.
+Run 11's return found no free site because it kept every other cell locked.
+
+- With the returns made in the first round, beside its 700 repairs (commit ``18b54cc``),
+  44 pin cells went back and 33 cells moved off their sites, but that round's detailed
+  route had 388 violations after 80 minutes and 173 after 130, with one thread busy 14
+  minutes an iteration. It was stopped.
+- The returns now come in a round of their own, one whose timing and electrical judgement is
+  clean, and that round repairs nothing else (commit ``4dcc55c``). The flow allows six
+  rounds: three of repair as in run 12, the return, one repair of what the return moved, and
+  the judgement.
+
+A trial of that sequence ran on run 12's final database, outside the flow, on 6 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 26 14 12
+
+   * - Round
+     - Setup (ns)
+     - Hold (ns)
+     - Misses
+     - Cells changed
+     - Time (min)
+   * - Return
+     - +0.025
+     - +0.049
+     - 40 pin cells over 60 um
+     - 131 (60 returned, 71 moved off)
+     - 36
+   * - Repair
+     - +0.002
+     - +0.018
+     - 1 fanout (a diode of the return's antenna repair)
+     - 21
+     - 11
+   * - Judgement
+     - +0.138
+     - +0.049
+     - none, no pin cell over 60 um
+     - clean
+     - 7
+
+The return round's detailed route took 13 iterations, most of them on one thread, and its
+antenna repair placed 10 diodes before a second route ended clean.
+
+Run 13
+------
+
+Commit ``4dcc55c``, from run 10's routed database in a build of its own, on 8 threads. Its
+first three rounds equalled run 12's (the same judgements and 652, 147 and 41 cells
+changed), and the fourth's judgement was run 12's clean one with 40 pin cells over 60 um.
+That round returned 60 pin cells and moved 71 others off their sites, and wrote the same
+database as the trial above (the same SHA-1), though the trial ran on 6 threads. The fifth
+round repaired 21 cells and the sixth was clean: setup +0.138 ns and hold +0.049 ns on the
+ECO's extraction, no pin cell over 60 um.
+
+The views and ``runs/signoff.csv`` of commit ``71d8f02`` were written by a sign-off with
+``--record`` of the trial's final database, whose SHA-1 equals run 13's ``6_final.odb``; in
+that run only ``rebuilt`` failed, against run 12's views. A ``make signoff`` from a clean
+checkout of the release commit ``71d8f02``, with ``build/``
+holding run 13's stages (their input hashes matched, so no flow stage ran), took 21.0
+minutes on 8 threads. From the tool and the project's checks::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock, frozen, levels, faults
+    PASS: 8 chains of 702 to 703 flops hold all 5618 scan flops, 723 shift cycles, 19.0 s
+    RESET XPROP PASS: control outputs known in every cycle from the fourth edge of reset
+    PASS: 1407 driven SRAM inputs driven from within 60 um (worst 54.3 um; 0 farther, such as )
+    PASS: 384 SRAM outputs registered within 60 um (worst 54.5 um; 0 farther, such as )
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Run 12
+     - Run 13
+   * - Pin cells over 60 um, inputs and outputs
+     - 26, 14
+     - 0, 0 (worst 54.3 and 54.5 um)
+   * - Worst SRAM output load, slow
+     - 29.8 fF
+     - 14.8 fF
+   * - Setup, slow
+     - +0.025 ns
+     - +0.138 ns
+   * - Hold, fast
+     - +0.035 ns
+     - +0.031 ns
+   * - Placed cells
+     - 61,303
+     - 61,330
+   * - Power, of it clock
+     - 33.9 mW, 19.5 mW
+     - 33.9 mW, 19.5 mW
+   * - Clock-pin slew at typical, port skew at slow
+     - 79.7 ps, 301 ps
+     - 77.9 ps, 384 ps
+
 Next
 ----
 
-- Keep other cells out of the SRAM pin bands. An exclusive region over the leaf rows, made
-  after global placement (global placement diverged with it in place, ``GPL-0304``), kept the
-  bands free of other cells and passed the band check after the clock tree (worst 32.0 and
-  45.9 um, setup +0.237 ns), but global routing's hold repair stayed at -0.173 ns on
-  ``u_window.u_map_mem.u_macro/A_ADDR[6]`` for over 150 iterations and was stopped. The hold
-  paths into the SRAM inputs need room for delay cells ahead of their leaf buffers.
+- Keep the pin bands clear at their cause. The exclusive region does so through the tree,
+  but its placement gives global routing's hold repair more than twice run 10's failing
+  endpoints and a congestion that stops it; the cause of that congestion is still to be
+  found on the congestion map of a stopped run.
 - Repair antennas in the ECO on its global route, before detailed routing, so that one route
-  follows the diodes, in place of the two or three routes after each round's diode repairs
-  (run 12's first round took 58 minutes).
-- Leave more than 25 ps of setup at sign-off: the last ECO round gave back 0.13 ns of
-  setup to repair hold.
+  follows the diodes, in place of the two or three routes after each round's diode repairs.

@@ -155,6 +155,15 @@ settings ended in commit ``6ab1f7d``.
      - 0
      - 0
      - 2.237
+   * - 13
+     - ``4dcc55c``
+     - ECO with a round that returns the SRAM pin cells, full sign-off
+     - +0.138
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 2.237
 
 Records:
 
@@ -165,4 +174,4 @@ Records:
 - ``05_routable_clock_tree.rst``: the tree and global route that close
 - ``06_first_signoff.rst``: the first full sign-off on a routed GDS, and the ECO rounds
 - ``07_closure.rst``: the SRAM pin band, the scan output gates, the ECO judged on extraction,
-  the attempts at the pin band's drift, and the release run
+  the attempts at the pin band's drift, the release runs of 1.0 and 1.1

@@ -7,72 +7,74 @@ disparities in 16 correlation lanes, and returns one 16-bit depth word per pixel
 AXI4-Stream output, one pixel every four cycles at 103 MHz. It is built as a flat hard macro
 in IHP SG13G2 with six SRAM macros.
 
-![Routed layout, run 12](runs/layout.png)
+![Routed layout, run 13](runs/layout.png)
 
-Release 1.0 is commit `516fd1c` (`doc/release.rst`). A `make signoff` from a clean checkout
-of it gives `SIGNOFF PASS` on run 12 (30 checks passed): setup, hold, slew, load, antennas,
-DRC, LVS and IR drop are met in every mode and corner. The design is **not signed off** by
-the project's own rule, since one of the project's checks of the final layout fails. The
-floorplan check (`check-floorplan`) finds 26 SRAM inputs driven from over 60 um and 14 SRAM
-outputs registered over 60 um away (worst 109.7 um), where placement left every one of them
-within 51 um. Three attempts at that class have missed, and it stays in `signoff/pending`
-with its cause (`runs/07_closure.rst`). The scan shift through every chain and the
-four-state reset check pass on the final layout.
+Release 1.1 is commit `71d8f02` (`doc/release.rst`), and the design is **signed off**. A
+`make signoff` from a clean checkout of it gives `SIGNOFF PASS` on run 13 (30 checks passed):
+setup, hold, slew, load, antennas, DRC, LVS and IR drop are met in every mode and corner, the
+hand-off views rebuild equal to `views/`, and the figures hold to `runs/signoff.csv`. The
+project's own checks of the final layout pass as well: the scan shift through every chain,
+the four-state reset check of the final netlist, and the floorplan and SRAM pin band check,
+which release 1.0 (commit `516fd1c`, run 12) failed with 40 pin cells over 60 um.
+`signoff/pending` is empty.
 
 The RTL is frozen at commit `7911563`, with a die of 2,356.80 x 1,583.82 um (3.7327 mm2)
 from the 52% starting utilization (`doc/specification.rst`, RTL freeze).
 
 ## Targets and results
 
-Run 12 is the flow of commit `15e3545`. Its stages up to detailed routing are those of run 10
-(commit `c7c1067`, the same stage inputs, and a clean build of them gave the same databases),
-and the ECO, the final stage, the views and `signoff run` ran on them in the working checkout.
-The figures below are sign-off's on run 12's final GDS (DRC as at a release, without the
-kit's extra rules, which ran clean on run 06). The run from a clean checkout of `516fd1c`
-reused those stages by their input hashes and gave the same figures (its `record` check
-holds them to `runs/signoff.csv`).
+Run 13 is the flow of commit `4dcc55c`. Its stages up to detailed routing are those of run 10
+(commit `c7c1067`, the same stage inputs, and a clean build of them gave the same databases).
+Its ECO repeats run 12's three rounds of repair; the fourth, whose timing judgement is run
+12's clean one, returns the pin cells to their bands, the fifth repairs what that moved, and
+the sixth finds the database clean. The figures below are sign-off's on
+run 13's final GDS (DRC as at a release, without the kit's extra rules, which ran clean on run
+06), from the `make signoff` of a clean checkout of `71d8f02`.
 
 | Target | Limit | Result | Commit, run |
 |---|---|---|---|
-| Depth throughput, `bench_cycles_per_pixel` | at most 4.0 | 4.0 | `15e3545`, run 12 |
-| Throughput with 30% ready-low bursts, `bench_stall_throughput_pct` | at least 70 | 73.1, bit-exact | `15e3545`, run 12 |
-| Bench runs on the RTL, and on the synthesized and final netlists | all pass | 13 of 13, gate-level 20 of 20 | `15e3545`, run 12 |
-| Line and branch coverage | 90% | 99.85%, 99.63% | `15e3545`, run 12, and CI |
-| Mutants caught, all and control logic | 85%, 70% | 96.7%, 95.0% | `15e3545`, run 12 |
-| Cells, synthesized without buffers | about 31,000 planned | 41,308 | `15e3545`, run 12 |
-| Placed cells | at most 62,000 | 61,303, 61.3% utilization | `15e3545`, run 12 |
-| Die outline, fixed at RTL freeze | 2,356.80 x 1,583.82 um | held | `15e3545`, run 12 |
-| Setup, every mode, slow corner | 0 ns | +0.025 ns (func) | `15e3545`, run 12 |
-| Hold, every mode and corner | 0 ns | +0.035 ns (shift and func, fast) | `15e3545`, run 12 |
-| Clock-pin slew at typical | 150 ps | 79.7 ps | `15e3545`, run 12 |
-| Registers on port paths near the mean clock arrival | sign-off's `clocks` check | pass, 301 ps of port skew | `15e3545`, run 12 |
-| Slew and capacitance at SRAM pins | Liberty limits | all within, worst input 0.167 ns (ECO's report), worst output 29.8 fF | `15e3545`, run 12 |
-| Slew, capacitance and fanout elsewhere | Liberty limits | all within, worst slew 2.178 ns against 2.507 ns | `15e3545`, run 12 |
-| Power on the sustained workload, typical | | 33.9 mW (19.5 mW clock, 0.27 mW in the SRAMs by their Liberty view) | `15e3545`, run 12 |
-| Static IR drop per rail | 3% | 0.37% (4.48 mV) | `15e3545`, run 12 |
-| Antennas, routing, DRC, LVS | clean | clean | `15e3545`, run 12 |
-| Hand-off views rebuilt equal to `views/` | sign-off's `rebuilt` check | pass | `516fd1c`, run 12 |
-| Scan | 8 chains within one flop | 8 chains of 702 and 703, shift simulated on the final layout | `15e3545`, run 12 |
-| Control outputs known after reset, final netlist | no unknown | all known | `15e3545`, run 12 |
-| SRAM pin band on the final layout (`check-floorplan`) | within 60 um of the pin | 26 inputs and 14 outputs farther, worst 109.7 um | `15e3545`, run 12 |
-| Clock tree at the slow corner, the flow's own extraction (`6_final_clock.rpt`) | | insertion 2.49 to 3.36 ns, register skew 0.87 ns | `15e3545`, run 12 |
+| Depth throughput, `bench_cycles_per_pixel` | at most 4.0 | 4.0 | `71d8f02`, run 13 |
+| Throughput with 30% ready-low bursts, `bench_stall_throughput_pct` | at least 70 | 73.1, bit-exact | `71d8f02`, run 13 |
+| Bench runs on the RTL, and on the synthesized and final netlists | all pass | 13 of 13, gate-level 20 of 20 | `71d8f02`, run 13 |
+| Line and branch coverage | 90% | 99.85%, 99.63% | `71d8f02`, run 13, and CI |
+| Mutants caught, all and control logic | 85%, 70% | 96.7%, 95.0% | `71d8f02`, run 13 |
+| Cells, synthesized without buffers | about 31,000 planned | 41,308 | `71d8f02`, run 13 |
+| Placed cells | at most 62,000 | 61,330, 61.3% utilization | `71d8f02`, run 13 |
+| Die outline, fixed at RTL freeze | 2,356.80 x 1,583.82 um | held | `71d8f02`, run 13 |
+| Setup, every mode, slow corner | 0 ns | +0.138 ns (func) | `71d8f02`, run 13 |
+| Hold, every mode and corner | 0 ns | +0.031 ns (shift, func and capture, fast) | `71d8f02`, run 13 |
+| Clock-pin slew at typical | 150 ps | 77.9 ps | `71d8f02`, run 13 |
+| Registers on port paths near the mean clock arrival | sign-off's `clocks` check | pass, 384 ps of port skew against 500 | `71d8f02`, run 13 |
+| Slew and capacitance at SRAM pins | Liberty limits | all within, worst input 0.164 ns (ECO's report), worst output 14.8 fF | `71d8f02`, run 13 |
+| Slew, capacitance and fanout elsewhere | Liberty limits | all within, worst slew 2.107 ns against 2.507 ns | `71d8f02`, run 13 |
+| Power on the sustained workload, typical | | 33.9 mW (19.5 mW clock, 0.27 mW in the SRAMs by their Liberty view) | `71d8f02`, run 13 |
+| Static IR drop per rail | 3% | 0.37% (4.48 mV) | `71d8f02`, run 13 |
+| Antennas, routing, DRC, LVS | clean | clean | `71d8f02`, run 13 |
+| Hand-off views rebuilt equal to `views/` | sign-off's `rebuilt` check | pass | `71d8f02`, run 13 |
+| Scan | 8 chains within one flop | 8 chains of 702 and 703, shift simulated on the final layout | `71d8f02`, run 13 |
+| Control outputs known after reset, final netlist | no unknown | all known | `71d8f02`, run 13 |
+| SRAM pin band on the final layout (`check-floorplan`) | within 60 um of the pin | all within, worst input 54.3 um, worst output 54.5 um | `71d8f02`, run 13 |
+| Clock tree at the slow corner, the flow's own extraction (`6_final_clock.rpt`) | | insertion 2.49 to 3.38 ns, register skew 0.89 ns | `71d8f02`, run 13 |
 
 The plan estimated 31,000 cells. The design needs 41,308 at 16 lanes, and 16 lanes are needed
 for four cycles per pixel. `runs/01_first_synthesis.rst` gives the count by unit.
 
 Known weaknesses:
 
-- Pin cells drift from the SRAM pin bands after placement (the open `check-floorplan` item).
-  Placement fills the bands with other cells (REF 3's to 80% on the final layout), and the
-  legalizations of the clock tree, global routing and the ECO move leaf buffers and read-data
-  registers along the band. Every SRAM pin still meets its own slew and load limits. An
-  exclusive region over the bands, made after global placement, kept them free of other
-  cells and passed the band check after the clock tree (32.0 and 45.9 um), but its global
-  route's hold repair did not converge and was stopped. It is not part of the flow.
-- Setup closes with 25 ps and hold with 35 ps at sign-off. The ECO stops at its first round
+- The SRAM pin bands are kept by a repair at the end, not at their cause. Placement fills the
+  bands with other cells (REF 3's to 80%), and the legalizations of the clock tree, global
+  routing and the ECO move leaf buffers and read-data registers along them, up to 110 um
+  from their pins. An ECO round of its own returns them (60 in run 13), and the cells on
+  their new sites move. An exclusive region over the bands from global placement on kept
+  them clear, but in three trials global routing's hold repair then stopped with
+  `GRT-0232` (`runs/07_closure.rst`).
+- Setup closes with 138 ps and hold with 31 ps at sign-off. The ECO stops at its first round
   that is clean on extraction against goals of 20 ps.
+- The ECO stage runs again when its scripts change, since their hashes stamp it, but not
+  when the number of rounds or the goals in `flow/flow.mk` change: after such a change,
+  `rm build/flow/eco.hash` forces it.
 - The nets into the leaf buffers are long, and the slowest transition in the block is
-  2.178 ns at `sram_leaf_1372/A` against the kit's 2.507 ns. The flow's own limit of 0.75 ns
+  2.107 ns at `sram_leaf_1372/A` against the kit's 2.507 ns (run 13). The flow's own limit of 0.75 ns
   is not met on such nets.
 - The strict reading of the antenna rule, in which only a diode joined at or below a layer
   protects a gate, found 84 markers at 18 SRAM input gates in run 08 (worst ratio 225.5
@@ -80,8 +82,8 @@ Known weaknesses:
   project, and no check covers that reading now. Every SRAM input is driven through a leaf
   buffer a few microns away with a diode beside it since run 10, which should leave little
   metal on those nets, but this was not measured.
-- The clock tree at the slow corner has insertion delays of 2.49 to 3.36 ns and 0.87 ns of
-  register skew, and the clock takes 19.5 of 33.9 mW (run 12). The cause is the clock pin's
+- The clock tree at the slow corner has insertion delays of 2.49 to 3.38 ns and 0.89 ns of
+  register skew, and the clock takes 19.5 of 33.9 mW (run 13). The cause is the clock pin's
   corner position, the 200 um trunk spacing and a tree under each of the 108 clock gates
   (`runs/07_closure.rst`). It is left for power recovery after the release.
 - The timing models use one SPEF for all three corners, since the kit's extraction rules hold
@@ -98,20 +100,23 @@ final layout: the scan shift through every chain, the four-state reset check of 
 netlist, the floorplan and SRAM pin checks and the clock report. It fails when any of them
 fails. The design is flat, so flat timing across a hierarchy does not apply.
 
-From RTL to the GDS the flow takes about two and a quarter hours on 8 threads (6 for the clock
-tree): synthesis, floorplan and placement 14 minutes, clock tree 2, global route 11 and
-detailed route 17 (run 10), then the ECO 88 minutes in four rounds (58 of them in the first),
-and the final stage with the GDS 5 (run 12). The views take about 4 minutes, the sign-off
-command 20 with DRC, LVS and the RTL equivalence, and the own checks about 2 (run 12). All
-stages run on a fixed thread count, and a clean build reproduced run 10's databases exactly
-through detailed routing. `runs/signoff.csv` was recorded from run 12.
+From RTL to the GDS the flow takes about three hours on 8 threads (6 for the clock tree):
+synthesis, floorplan and placement 14 minutes, clock tree 2, global route 11 and detailed
+route 17 (run 10), then the ECO 130 minutes in six rounds (54, 18, 12, 33 for the return of
+the pin cells, 11 and 1) and the final stage with the GDS 5 (run 13). The views take about 3
+minutes, the sign-off command 17 with DRC, LVS and the RTL equivalence, and the own checks
+about 1. All stages run on a fixed thread count, and a clean build reproduced run 10's
+databases exactly through detailed routing; run 13's fourth round gave the same database as
+a trial of it on 6 threads. `runs/signoff.csv` and the views under `views/` come from a
+sign-off of that trial's final database, whose SHA-1 equals run 13's `6_final.odb`.
 
-A `make signoff` from a clean checkout of `516fd1c`, with `build/` holding run 12's stages,
-took 23.6 minutes on 8 threads: the views 3.5, the sign-off command 19 and the own checks 1.
-It printed `SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock, frozen, levels,
-faults` (the `lock` check compares the locked limits with their source only where that
-source sits beside the checkout, as in the working checkout, where it passed), then the scan
-and reset checks passed and the floorplan check failed as above, so make returned an error.
+A `make signoff` from a clean checkout of `71d8f02`, with `build/` holding run 13's stages,
+took 21.0 minutes on 8 threads: the views about 3, the sign-off command 17 (DRC the longest
+part) and the own checks 1. It printed `SIGNOFF PASS etamine_sld: 30 passed; not applicable:
+lock, frozen, levels, faults` (the `lock` check compares the locked limits with their source
+only where that source sits beside the checkout, as in the working checkout, where
+`signoff run --only lock` passed on this commit), then the scan, reset and floorplan checks
+passed, and make returned success.
 
 ## Layout of the repository
 
@@ -155,5 +160,5 @@ and the `signoff` command.
 
 The test command is `bash .ci/run`, which runs the function checks (coverage included), the
 placement, the global route trial and the checks on the placed design, and ends with a
-`ci: N passed, N failed` line. From a clean checkout of `e7f012b` with CI=true and an empty
+`ci: N passed, N failed` line. From a clean checkout of `4dcc55c` with CI=true and an empty
 HOME it took 24 minutes and gave 8 passed, 0 failed.
