@@ -476,9 +476,9 @@ register met by 0.260 ns on placement parasitics and missed by 0.119 ns on route
 The third trial removed the region before global routing, so that hold repair could put its
 delay cells into the bands: the hold figures were the same and the incremental route
 stopped in the same way. The cause of the congestion lies in the placement that the region
-gives, not in the region at routing; global placement with the pin cells fixed (run 11's
-FIRM trial, 730 endpoints, ``GRT-0232``) ended the same way. None of the three is part of
-the flow.
+gives, not in the region at routing. The trial that held the pin cells FIRM after placement
+(above: 730 endpoints, ``GRT-0232``) ended the same way. None of the three is part of the
+flow.
 
 Pin cells returned in the ECO
 -----------------------------
