@@ -160,5 +160,5 @@ and the `signoff` command.
 
 The test command is `bash .ci/run`, which runs the function checks (coverage included), the
 placement, the global route trial and the checks on the placed design, and ends with a
-`ci: N passed, N failed` line. From a clean checkout of `4dcc55c` with CI=true and an empty
+`ci: N passed, N failed` line. From a clean checkout of `5da9471` with CI=true and an empty
 HOME it took 24 minutes and gave 8 passed, 0 failed.
