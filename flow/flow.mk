@@ -24,10 +24,11 @@ flow_final_inputs     := flow/config.mk
 
 # HASH STAMPS
 # Each stage runs again when the content of its inputs changes, whatever their dates.
-# A stamp is rewritten only when its hash differs, and stages depend on stamps.
+# A stamp is rewritten only when its hash differs, and stages depend on stamps. Settings
+# that live in this file, given as a second argument, count as inputs too.
 define flow_stamp
 	@mkdir -p $(@D)
-	@{ echo "$(strip $(flow_verilog))"; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(strip $(flow_verilog))"; $(if $(2),echo "$(strip $(2))";) sha256sum $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
 endef
 
@@ -50,7 +51,8 @@ $(flow_build)/route.hash: $(flow_build)/grt.done flow-always
 	$(call flow_stamp,$(flow_results)/5_1_grt.odb $(flow_results)/5_1_grt.sdc $(flow_route_inputs))
 
 $(flow_build)/eco.hash: $(flow_build)/route.done flow-always
-	$(call flow_stamp,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc $(flow_eco_inputs))
+	$(call flow_stamp,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc $(flow_eco_inputs),\
+	  rounds=$(flow_eco_rounds) $(flow_eco_goals))
 
 $(flow_build)/final.hash: $(flow_build)/eco.done flow-always
 	$(call flow_stamp,$(flow_final)/5_route.odb $(flow_final)/5_route.sdc $(flow_final_inputs))
