@@ -10,6 +10,9 @@ views_modes   := func shift capture
 views_corners := slow typ fast
 views_base    := $(views_dir)/$(views_design)
 views_layout  := $(addprefix $(views_base),.lef .v .spef .outline)
+views_spef_slow := $(views_base)_slow.spef
+views_spef_typ  := $(views_base).spef
+views_spef_fast := $(views_base)_fast.spef
 views_sdc     := $(foreach mode,$(views_modes),$(views_base)_$(mode).sdc)
 views_models  := $(foreach corner,$(views_corners),$(views_base)_$(corner).lib)
 views_cases   := tests/cases/views
@@ -38,10 +41,26 @@ $(views_base)_%.sdc: $(views_base).spef $(views_ready) flow/views.tcl constraint
 	VIEW_STEP=constraints VIEW_MODE=$* $(views_openroad) 2>&1 | tee $(views_dir)/logs/$*.log
 	test -s $@
 
-$(views_base)_%.lib: $(views_base).spef $(views_ready) flow/views.tcl constraints/func.sdc \
+# SCALED PARASITICS
+# Sign-off's slow and fast SPEF files are its typical one with C_UNIT set to 1.12 and
+# 0.88 PF. This scales ground and coupling capacitance alike and leaves resistance as
+# extracted. The slow and fast models read copies made the same way. A header in any
+# other unit would be scaled wrongly, so it stops the build.
+views_cap_scale_slow := 1.12
+views_cap_scale_fast := 0.88
+
+$(views_spef_slow) $(views_spef_fast): $(views_base)_%.spef: $(views_spef_typ) flow/views.mk
+	grep -qx '\*C_UNIT 1 PF' $< || { echo "$< does not give capacitance in 1 PF"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(views_cap_scale_$*) PF/' $< > $@.part
+	mv $@.part $@
+
+# TIMING MODELS
+# Each model reads the SPEF of its corner.
+.SECONDEXPANSION:
+$(views_base)_%.lib: $$(views_spef_$$*) $(views_ready) flow/views.tcl constraints/func.sdc \
                      constraints/clock.sdc constraints/ports.sdc
 	rm -f $@
-	VIEW_STEP=$* $(views_openroad) 2>&1 | tee $(views_dir)/logs/$*.log
+	VIEW_STEP=$* VIEW_SPEF=$< $(views_openroad) 2>&1 | tee $(views_dir)/logs/$*.log
 	test -s $@
 
 # READ-BACK
@@ -72,7 +91,7 @@ views-check: $(views_base).gds $(views_layout) $(views_sdc) $(views_models)
 	for mode in $(views_modes); do \
 	  $(views_run) --log $(views_log)/check_$${mode}_sdc.log -- $(views_check_sdc) $(views_base)_$$mode.sdc || exit 1; \
 	  $(views_run) --log $(views_log)/check_$${mode}_timing.log --timeout 1200 -- \
-	    env CHECK_SDC=$(views_base)_$$mode.sdc CHECK_NETLIST=$(views_base).v CHECK_SPEF=$(views_base).spef \
+	    env CHECK_SDC=$(views_base)_$$mode.sdc CHECK_NETLIST=$(views_base).v CHECK_SPEF=$(views_spef_typ) \
 	    $(views_check_timing) || exit 1; \
 	done
 

@@ -111,7 +111,7 @@ if {$step eq "layout"} {
   # Extraction drops the router's patches from the database, so it comes after the
   # abstract and the netlist. The database holds cut resistances of a tenth of the kit's,
   # left by the flow's set_layer_rc, so sign-off's are set on the tech layers first. The
-  # kit's rules hold a single process corner, so one SPEF serves all three models.
+  # kit's rules hold a single process corner, and the SPEF is the typical one.
   foreach {layer resistance} {
     Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
   } {
@@ -139,7 +139,7 @@ if {$step eq "constraints"} {
 # set_driving_cell is skipped while the SDC is read. write_timing_model would count
 # the clock port's driver, about 25 ps, into every arc, and the chip drives the block
 # with its own cells.
-read_spef $spef
+read_spef $::env(VIEW_SPEF)
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 read_sdc constraints/func.sdc
