@@ -41,27 +41,32 @@ there once the read-backs have passed, and sign-off holds the copies to the ones
      - ``extract_parasitics`` with the kit's OpenRCX rules and sign-off's via resistances
    * - Timing models
      - ``etamine_sld_slow.lib``, ``etamine_sld_typ.lib``, ``etamine_sld_fast.lib``
-     - ``write_timing_model`` on the extracted parasitics, one corner per OpenROAD session
+     - ``write_timing_model`` on the parasitics of the corner, one corner per OpenROAD session
 
-The models are written at the kit's three corners. The SRAM macros have no fast view at
--40 C, so their -55 C view is used in the fast model.
+The models are written at the kit's three corners, with wire capacitance scaled as in
+sign-off. The SRAM macros have no fast view at -40 C, so their -55 C view is used in the fast
+model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 30 30 24
 
    * - Corner
      - Standard cells
      - SRAM macros
+     - Wire capacitance
    * - slow
      - 1.08 V, 125 C
      - 1.08 V, 125 C
+     - 1.12 x extracted
    * - typ
      - 1.20 V, 25 C
      - 1.20 V, 25 C
+     - as extracted
    * - fast
      - 1.32 V, -40 C
      - 1.32 V, -55 C
+     - 0.88 x extracted
 
 A copy of a final database can stand in for the flow's own, for example while the flow runs:
 
@@ -162,8 +167,7 @@ because the SPEF names their pins, and so do tie cells.
 
 The SPEF comes from the same extraction as sign-off, the kit's
 ``IHP_rcx_patterns.rules`` with the via cut resistances below set on the technology layers
-first. The rules hold a single process corner, so we write one SPEF and it serves all three
-corners. Wire RC therefore does not vary between the models.
+first. The rules hold a single process corner, and the delivered SPEF is the typical one.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +183,122 @@ corners. Wire RC therefore does not vary between the models.
      - 4.0 ohm
    * - TopVia2
      - 2.2 ohm
+
+Corner parasitics
+~~~~~~~~~~~~~~~~~
+
+The slow and fast models are written from parasitics scaled as sign-off scales them. Sign-off's
+SPEF files of the three corners are identical except for the ``*C_UNIT`` line, which carries
+the factor of the corner (``1.12 PF`` at slow). Every capacitance is scaled by it, ground and
+coupling alike, and resistance is not. ``make views`` writes ``etamine_sld_slow.spef`` and
+``etamine_sld_fast.spef`` in ``build/views/`` as copies of the extracted SPEF with only that
+line changed, and each model's session reads the SPEF of its corner. The typical model, the
+constraints and their read-back use the extracted SPEF. If the extracted SPEF gives
+capacitance in any unit but ``1 PF``, the copy stops the build.
+
+We built the views from the routed database of run 13 twice, once with one SPEF for all
+corners and once with the scaled copies. The copies came out identical to sign-off's files
+of run 13 apart from the date, and the typical model did not change. The table gives how far
+the arcs of the slow and fast models moved, in ps. Worst is the change of largest magnitude
+among the pins of the group and typical the median. Rise and fall are taken together, and a
+clock-to-output arc is compared at every load of its table. A positive change is a larger
+value in the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 12 12 12 14
+
+   * - Ports
+     - Arc
+     - Slow worst
+     - Slow typical
+     - Fast worst
+     - Fast typical
+   * - ``s_axis_tdata``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - setup
+     - +89
+     - -28
+     - -27
+     - +18
+   * -
+     - hold
+     - +46
+     - +38
+     - -25
+     - -22
+   * - ``s_axis_tready``
+     - clock to output
+     - +89
+     - +89
+     - -41
+     - -41
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - clock to output
+     - +82
+     - +53
+     - -40
+     - -28
+   * - ``m_axis_tready``
+     - setup
+     - +107
+     - +107
+     - -35
+     - -35
+   * -
+     - hold
+     - -28
+     - -28
+     - +4
+     - +4
+   * - ``scan_in``
+     - setup
+     - -67
+     - -11
+     - +53
+     - +10
+   * -
+     - hold
+     - +67
+     - +11
+     - -53
+     - -10
+   * - ``bist_*`` inputs
+     - setup
+     - +138
+     - -29
+     - -56
+     - +22
+   * -
+     - hold
+     - +60
+     - +29
+     - -35
+     - -22
+   * - ``bist_dout``
+     - clock to output
+     - +108
+     - +70
+     - -46
+     - -34
+   * - ``rst_n``
+     - setup
+     - +4
+     - +4
+     - +6
+     - +6
+   * - ``clk``
+     - insertion, min and max
+     - +43, +135
+     -
+     - -25, -91
+     -
+
+The clock insertion grows more than most paths from an input pin, so the typical setup
+constraint falls at slow and rises at fast. Clock-to-output is up to 46 ps earlier in the
+fast model, which the chip's hold checks at the block's outputs now include. Sign-off was not
+run on these models. ``views/`` still holds the slow and fast models of run 13 from one SPEF,
+which differ from the ones ``make views`` now builds until ``make views-commit`` is run on
+the next layout.
 
 Constraints
 ~~~~~~~~~~~
@@ -332,8 +452,6 @@ the sustained workload is 0.37% (4.48 mV) per rail (run 13). The chip's own grid
 Known weaknesses
 ----------------
 
-- The timing models come from one SPEF for all three corners, so wire capacitance is not
-  scaled as in sign-off (1.12 at slow, 0.88 at fast).
 - The clock tree is deep (insertion of 2.49 to 3.38 ns at the slow corner, run 13), and
   the clock takes more than half of the block's power.
 - The strict reading of the antenna rule in which only a diode joined at or below a layer

@@ -86,9 +86,6 @@ Known weaknesses:
   register skew, and the clock takes 19.5 of 33.9 mW (run 13). The cause is the clock pin's
   corner position, the 200 um trunk spacing and a tree under each of the 108 clock gates
   (`runs/07_closure.rst`). It is left for power recovery after the release.
-- The timing models use one SPEF for all three corners, since the kit's extraction rules hold
-  a single process corner. Sign-off scales wire capacitance by 1.12 at slow and 0.88 at
-  fast, and the models do not.
 - The RTL assertions can fire from a random start before reset in RTL simulation.
 
 ## Sign-off
