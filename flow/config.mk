@@ -66,15 +66,10 @@ export PLACE_DENSITY                 = 0.45
 export PLACE_SETUP_MARGIN            = 0.3
 
 # CLOCK TREE
-# The SDC is read again once the tree is built, so that port budgets follow it.
+# flow/cts.tcl builds the tree (clock_tree.tcl) in place of the tree builder, then reads
+# the SDC again, so that port budgets follow the tree, and repairs.
 export FLOW_SDC_FILE          = $(SDC_FILE)
 export SLD_FLOW_DIR           = $(flow_dir)
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(flow_dir)/post_cts.tcl
-export CTS_CLUSTER_SIZE       = 8
-# At 100 um the trunks took a buffer every segment. At 200 um the tree has 20% fewer
-# buffers and no setup miss after repair.
-export CTS_BUF_DISTANCE       = 200
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ROUTING

@@ -28,6 +28,7 @@ MARGIN_Y = 11.34           # core to die, whole rows and 0.42 um tracks
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 PIN_CLEARANCE = 20.0       # pin regions stop short of macros, corners and the keep-out
+CLOCK_PIN_SPAN = 10.0      # clk at the west end of the south pin range
 CAPTURE_ROWS = 8           # rows along a reference macro's pins left open in its channel
 ACCESS_ROWS = 2            # rows along every macro's pin edge that no cell enters
 LEAF_ROWS = 6              # rows beyond them for the macro's leaf buffers and read registers
@@ -190,14 +191,19 @@ def main():
         sys.exit(f"floorplan.py: the north row ends at x = {north_end:.1f}, inside the keep-out")
 
     # PIN REGIONS
+    # REF 2 and REF 3 cover the south edge up to the pin range, so its west end is the
+    # point of the edge nearest the registers from which the clock trunk reaches the logic
+    # without crossing a macro.
     south_row_end = max(m["x"] + m["width"] for m in macros if m["row"] == "south")
+    south_start = south_row_end + PIN_CLEARANCE
     pins = [
         {"side": "west", "names": ["s_axis_*"],
          "range": [map_memory["y"] + map_memory["height"] + PIN_CLEARANCE, diff["y"] - PIN_CLEARANCE]},
         {"side": "east", "names": ["m_axis_*"],
          "range": [core[1] + PIN_CLEARANCE, keepout[1] - PIN_CLEARANCE]},
-        {"side": "south", "names": ["clk", "rst_n", "test_mode", "scan_*", "bist_*"],
-         "range": [south_row_end + PIN_CLEARANCE, core[2] - PIN_CLEARANCE]},
+        {"side": "south", "names": ["clk"], "range": [south_start, south_start + CLOCK_PIN_SPAN]},
+        {"side": "south", "names": ["rst_n", "test_mode", "scan_*", "bist_*"],
+         "range": [south_start + CLOCK_PIN_SPAN, core[2] - PIN_CLEARANCE]},
     ]
     for region in pins:
         region["range"] = [round(value, 3) for value in region["range"]]

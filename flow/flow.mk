@@ -15,7 +15,7 @@ flow_synth_inputs     := flow/config.mk $(wildcard constraints/*.sdc)
 flow_floorplan_inputs := flow/config.mk flow/floorplan.py flow/outline.tcl flow/post_floorplan.tcl \
                          flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_interface.tcl flow/pin_release.tcl flow/post_place.tcl
-flow_cts_inputs       := flow/config.mk flow/post_cts.tcl flow/clock_leaves.tcl $(wildcard constraints/*.sdc)
+flow_cts_inputs       := flow/config.mk flow/cts.tcl flow/clock_tree.tcl $(wildcard constraints/*.sdc)
 flow_grt_inputs       := flow/config.mk flow/pre_groute.tcl
 flow_route_inputs     := flow/config.mk
 flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/sram_pin_report.tcl \
@@ -79,7 +79,8 @@ $(flow_build)/place.done: $(flow_build)/place.hash
 # from reaching the earlier stages through the prerequisites.
 $(flow_build)/cts.done: private flow_threads := 6
 $(flow_build)/cts.done: $(flow_build)/cts.hash
-	$(flow_orfs) do-cts
+	rm -f $(flow_results)/4_cts.odb $(flow_results)/4_cts.sdc
+	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_cts_clock
 	touch $@
 
