@@ -303,20 +303,110 @@ the RTL, where the scan outputs are tied low.
 Clock tree
 ----------
 
-The tree starts at the ``clk`` pin on the south edge. Its first level reaches the 108 clock
-gates, the four ungated registers and the twelve clock pins of the macros (``A_CLK`` and
-``A_BIST_CLK`` of each). Each gate then drives a tree of its own. The kit allows a fanout of
-8 on every net, clocks included, so leaves hold at most eight sinks within 50 um, and
-trunks take an ``sg13g2_buf_16`` every 200 um. Delay buffers bring the ungated registers
-and the macros to the gated branches' insertion delay, because the BIST port stages are
-among the ungated registers and registers on port paths must stay within 300 ps of the
-mean arrival.
+The clock enters at the ``clk`` pin at the west end of the south pin range (x = 1,749 to
+1,759 um). REF 2 and REF 3 cover the south edge west of it, so this is the point of the edge
+nearest the registers' centroid (1,328, 734 um) from which the trunk reaches the logic
+without crossing a macro. In release 1.1 the pin stood at x = 2,240 um.
 
-After the tree, every register or macro clock pin more than 100 um from its driver gets a
-buffer of its own, on nets whose slew would pass 110 ps at the slow corner, to keep clock-pin
-slew under 150 ps at typical. Clock nets with more than eight loads are split into equal
-buffered groups. The SDC is then read again with the tree built, so that port budgets count
-from the mean clock arrival, and slew, setup and hold are repaired in that order.
+Every register except four is behind one of the 108 clock gates. The four ungated
+registers are the two synchronizer flip-flops and the reset copies of the BIST unit and of
+lane 8. They share the root net with the twelve clock pins of the macros (``A_CLK`` and
+``A_BIST_CLK`` of each).
+
+The tree is built by ``flow/clock_tree.tcl`` and not by the tree builder. Every register
+and macro clock pin sees the same stages from the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Stage
+     - Cells
+     - Loads
+   * - Trunk
+     - Repeaters at most 400 um apart on the line from the pin to the root buffer
+     - One
+   * - Root levels
+     - Three. A buffer at the centre of each group of at most eight loads within a half
+       perimeter of 500, 1,500 and 4,000 um
+     - Gates and ungated chains
+   * - Gate
+     - ``sg13g2_slgcp_1``, placed by the placer among its registers
+     - One buffer
+   * - Pads
+     - One buffer after every gate, and one more for each branch level that its branch
+       lacks against the deepest branch
+     - One
+   * - Branch levels
+     - Up to three. Groups of at most eight within 400, 1,200 and 4,000 um
+     - Buffers
+   * - Leaves
+     - Groups of at most eight registers within 100 um
+     - Registers
+
+The kit allows a fanout of 8 on every net, clocks included, which sets the group size. The
+ungated registers and the macros get a leaf buffer for each group and a chain of buffers
+at it that stands in for the gate, its pads and its branch levels, so no dummy load is used
+for balance.
+
+Each buffer is sized for what it drives, its pins and 0.145 fF/um over 1.2 times the half
+perimeter of its net: ``sg13g2_buf_2`` up to 30 fF, ``sg13g2_buf_4`` up to 60 fF,
+``sg13g2_buf_8`` up to 120 fF and ``sg13g2_buf_16`` above. A full leaf (eight clock pins of
+2.9 fF and 100 um of wire, about 41 fF) takes an ``sg13g2_buf_4``, and a pad, which drives
+one buffer beside it, an ``sg13g2_buf_2``. Only the trunk and the upper levels of the
+widest gates need an ``sg13g2_buf_16``.
+
+After the build the arrivals are estimated at the slow corner on placement parasitics. A
+branch whose mean arrival is earlier than the mean over all sinks gets pads at its gate, one
+for each 94 ps (the delay of an ``sg13g2_buf_2`` pad at the slow corner), and a leaf that is
+still two pads early gets pads at its input. Late branches are left as they are. The SDC
+is then read again with the tree built, so that port budgets count from the mean clock
+arrival, and slew, setup and hold are repaired in that order.
+
+Small buffers carry most of the saving. In release 1.1 the tree builder put an
+``sg13g2_buf_16`` on every stage, 2,082 of them for 5,632 clock pins, and these took 15.2 of
+the 19.5 mW of the clock at typical (run 13, sign-off's power by instance). An
+``sg13g2_buf_16`` that switches on every cycle takes 15 to 20 uW there.
+
+The gates are not split. Most of the widest gates are open in few cycles of the sustained
+workload (``u_reference.u_current_gate`` 0.3%, ``u_next_low_gate`` and ``u_next_high_gate``
+0.4%, ``u_bist.u_request_gate`` under 0.01%), so their branches seldom switch, while a copy
+of a gate near each group of its registers switches its clock pin, and the root net up to
+it, on every cycle. A closed ``sg13g2_slgcp_1`` takes about 2.5 uW at typical. On the
+placement of release 1.1, with the tree builder and small buffers, copies for groups of at
+most 32 registers within 250 um (764 gates) raised the clock power from 8.2 to 13.0 mW, and
+groups of at most 8 within 120 um (1,562 gates) to 21.1 mW.
+
+The figures below are the flow's estimates on placement parasitics at the clock tree stage
+(``4_cts_clock.rpt``), with power on the sustained workload's activity at typical. The
+worst register on a port path stood 0.28 ns from the mean arrival in run 14, against
+sign-off's 500 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 13)
+     - This tree (run 14)
+   * - Clock buffers
+     - 2,112 ``sg13g2_buf_16``, 27 ``sg13g2_buf_8``, 453 dummy loads
+     - 2,426 ``sg13g2_buf_2``, 345 ``sg13g2_buf_4``, 151 ``sg13g2_buf_8``, 71 ``sg13g2_buf_16``, no dummy load
+   * - Insertion delay at slow, registers
+     - 2.77 to 3.39 ns
+     - 2.35 to 3.08 ns
+   * - Register skew at slow
+     - 0.62 ns
+     - 0.73 ns
+   * - Worst clock-pin slew at slow
+     - 106 ps
+     - 124 ps
+   * - Hold delay cells after repair
+     - 961
+     - 1,080
+   * - Clock power, typical
+     - 19.3 mW
+     - 7.5 mW
 
 BIST
 ----
@@ -535,7 +625,7 @@ worst output load 16.1 fF at the slow corner, against 1.129 ns and 81 fF in run 
 The band and the lanes fill the middle column between REF 1 and REF 3 and run east, south of
 the keep-out. Input stream pins are on the west edge, output stream pins on the east edge
 below the keep-out, and clock, reset, scan, test and BIST pins on the south edge east of the
-south macro row. The keep-out carries a placement blockage, no rows, and a routing blockage on
+south macro row, with ``clk`` first at its west end. The keep-out carries a placement blockage, no rows, and a routing blockage on
 every layer, so the power grid stays out of it too.
 
 Signals use Metal1 to Metal5. The power grid has Metal1 rails, Metal5 straps across the
