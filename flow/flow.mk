@@ -137,7 +137,7 @@ $(flow_build)/final.done: $(flow_build)/final.hash
 	  REPORT_PARASITICS=extracted RUN_LOG_NAME_STEM=6_final_clock
 	touch $@
 
-.PHONY: synth floorplan place cts grt route eco final groute picture check-place check-floorplan flow-always
+.PHONY: synth floorplan place cts grt route eco final groute slew-report picture check-place check-floorplan flow-always
 synth: $(flow_build)/synth.done
 floorplan: $(flow_build)/floorplan.done
 place: $(flow_build)/place.done
@@ -154,6 +154,19 @@ groute: $(flow_build)/place.done
 	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/groute.tcl RUN_LOG_NAME_STEM=3_groute
 	python3 flow/picture.py --odb $(flow_results)/3_groute.odb --width 1200 \
 	  --congestion $(flow_reports)/3_groute_congestion.rpt --output $(flow_build)/congestion.png
+
+# DATA SLEWS
+# Slews of every data pin at the slow corner, with the nets over the design limit traced to
+# the register that sources them, in <stage>_slews.rpt. Global routes are used where the
+# database has them and placement parasitics elsewhere.
+slew_stage     ?= place
+slew_database   = $(slew_database_$(slew_stage))
+slew_database_place := 3_place
+slew_database_cts   := 4_cts
+slew_database_grt   := 5_1_grt
+slew-report: $(flow_build)/$(slew_stage).done
+	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/slew_report.tcl REPORT_STAGE=$(slew_database) \
+	  RUN_LOG_NAME_STEM=$(slew_database)_slews
 
 # PICTURES
 picture: $(flow_build)/place.done
