@@ -13,6 +13,10 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/ports.sdc
 
+# DESIGN RULES
+# A tenth of the functional period, below the slow Liberty's 1.263 ns table index.
+set_max_transition 0.97 [current_design]
+
 # RESET
 # rst_n is asynchronous and reaches only the synchronizer's first stage in this mode.
 # Its path is bounded to one period without clock latency, and its hold is not checked.

@@ -12,3 +12,7 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ports.sdc
+
+# DESIGN RULES
+# A tenth of the functional period, below the slow Liberty's 1.263 ns table index.
+set_max_transition 0.97 [current_design]

@@ -669,3 +669,16 @@ uncertainty. The SRAM figures come from the kit's Liberty views.
 
 Placed timing at the slow corner, with scan flip-flops, clock gates, derate and uncertainty,
 must be within 5% of the period (WNS no worse than -0.49 ns) before routing starts.
+
+Design rules
+~~~~~~~~~~~~
+
+The kit allows 2.5074 ns of transition on every pin, which is the last index point of the
+slow Liberty's delay and constraint tables. The point before it is 1.263 ns, so a transition
+between the two is read from one coarse step of the tables, and a slow edge also costs
+short-circuit power in every receiver. We hold data transitions to a tenth of the clock
+period at the slow corner, 0.97 ns, which stays below that index point. The sign-off SDC of
+every mode sets this limit with ``set_max_transition``, and the ECO judges its rounds against
+it. The flow's own SDC holds 0.75 ns during repair, which leaves 0.22 ns for the difference
+between the estimates that repair sees and the extracted wires. The SRAM inputs keep the
+macros' own 0.5952 ns through their leaf buffers.
