@@ -15,14 +15,14 @@ read_spef -corner fast $spef_dir/5_eco_fast.spef
 # A round's new nets have no extracted parasitics in its own session, so only the next
 # round sees what its repairs did: in run 11 the last round left a delay cell driving
 # 387 fF over 550 um, and 18 ps of hold open at sign-off.
-# Slew is judged against sign-off's limit, the kit's 2.5 ns, less a tenth; load against
+# Slew is judged against the design limit of the sign-off SDCs, 0.97 ns; load against
 # each pin's own Liberty limit (0.3 pF on most cells, more on large buffers, so a design
 # limit would flag those wrongly); the SRAM pins against the macros' limits. The flow's
 # 0.75 ns stays the target of repair.
 set round $::env(ECO_ROUND)
 set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
-set_max_transition 2.25 [current_design]
+set_max_transition 0.97 [current_design]
 # The misses are counted from the report, since sta::max_fanout_violation_count crashes
 # in this session (CheckFanouts::check).
 sta::redirect_string_begin
@@ -56,7 +56,7 @@ set far_pins [llength [sld_far_pin_cells $block $pin_reach]]
 set timing_clean [expr {$setup >= $::env(ECO_SETUP_GOAL) && $hold >= $::env(ECO_HOLD_GOAL)
                         && $slews == 0 && $loads == 0 && $fanouts == 0 && $sram_misses == 0}]
 set clean [expr {$timing_clean && $far_pins == 0}]
-set summary [format "ECO round %d, before repair: setup %.3f ns, hold %.3f ns, %d slew (over 2.25 ns), %d load and %d fanout misses, %d SRAM pin misses, %d pin cells over %.0f um: %s." \
+set summary [format "ECO round %d, before repair: setup %.3f ns, hold %.3f ns, %d slew (over 0.97 ns), %d load and %d fanout misses, %d SRAM pin misses, %d pin cells over %.0f um: %s." \
   $round $setup $hold $slews $loads $fanouts $sram_misses $far_pins $pin_reach \
   [expr {$clean ? "clean" : ($timing_clean ? "return pin cells" : "repair")}]]
 puts $summary
