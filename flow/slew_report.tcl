@@ -48,7 +48,7 @@ foreach pin [get_pins -hierarchical *] {
     }
   }
   if {!$clocked} {
-    lappend slow_pins [list [get_full_name $pin] $slew]
+    lappend slow_pins [list [get_full_name $pin] $slew [sta::sta_to_db_net [get_nets -of_objects $pin]]]
   }
 }
 set slow_pins [lsort -real -decreasing -index 1 $slow_pins]
@@ -92,12 +92,7 @@ proc unit_of {name} {
 
 set nets [dict create]
 foreach entry $slow_pins {
-  lassign $entry name slew
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL"} {
-    continue
-  }
-  set net [$iterm getNet]
+  lassign $entry name slew net
   if {[dict exists $nets [$net getName]]} {
     continue
   }
