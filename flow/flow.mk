@@ -11,11 +11,14 @@ flow_orfs      = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
                  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(flow_build) \
                  NUM_CORES=$(flow_threads) VERILOG_FILES="$(strip $(abspath $(flow_verilog)))"
 
-flow_synth_inputs     := flow/config.mk $(wildcard constraints/*.sdc)
+# The flow reads flow.sdc, which sources clock.sdc and ports.sdc. The mode SDCs are
+# sign-off's and the views', so a change to them reruns no stage.
+flow_sdc_inputs       := constraints/flow.sdc constraints/clock.sdc constraints/ports.sdc
+flow_synth_inputs     := flow/config.mk $(flow_sdc_inputs)
 flow_floorplan_inputs := flow/config.mk flow/floorplan.py flow/outline.tcl flow/post_floorplan.tcl \
                          flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
 flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_interface.tcl flow/pin_release.tcl flow/post_place.tcl
-flow_cts_inputs       := flow/config.mk flow/cts.tcl flow/clock_tree.tcl $(wildcard constraints/*.sdc)
+flow_cts_inputs       := flow/config.mk flow/cts.tcl flow/clock_tree.tcl $(flow_sdc_inputs)
 flow_grt_inputs       := flow/config.mk flow/pre_groute.tcl
 flow_route_inputs     := flow/config.mk
 flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/sram_pin_report.tcl \
