@@ -140,7 +140,7 @@ $(flow_build)/final.done: $(flow_build)/final.hash
 	  REPORT_PARASITICS=extracted RUN_LOG_NAME_STEM=6_final_clock
 	touch $@
 
-.PHONY: synth floorplan place cts grt route eco final groute slew-report picture check-place check-floorplan flow-always
+.PHONY: synth floorplan place cts grt route eco final groute slew-report clock-power picture check-place check-floorplan flow-always
 synth: $(flow_build)/synth.done
 floorplan: $(flow_build)/floorplan.done
 place: $(flow_build)/place.done
@@ -170,6 +170,16 @@ slew_database_grt   := 5_1_grt
 slew-report: $(flow_build)/$(slew_stage).done
 	$(flow_orfs) run RUN_SCRIPT=$(CURDIR)/flow/slew_report.tcl REPORT_STAGE=$(slew_database) \
 	  RUN_LOG_NAME_STEM=$(slew_database)_slews
+
+# CLOCK POWER ESTIMATE
+# The activity comes from a sign-off run, for example
+# build/signoff/etamine_sld/activity/activity.tcl.
+power_stage    ?= cts
+power_database ?= $(flow_results)/4_cts.odb
+clock-power: $(flow_build)/$(power_stage).done
+	test -n "$(POWER_ACTIVITY)" || { echo "POWER_ACTIVITY names no activity file"; exit 1; }
+	POWER_DB=$(power_database) POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	  openroad -no_init -no_splash -threads 4 -exit flow/clock_power.tcl
 
 # PICTURES
 picture: $(flow_build)/place.done
