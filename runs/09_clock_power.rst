@@ -192,5 +192,5 @@ From ``4_cts_clock.rpt``::
 
 Global routing had no overflow (Metal2 53%, Metal3 51%). Its hold repair found 804
 endpoints, most of them SRAM data and BIST inputs, whose hold time at the slow corner is near
-1 ns, and took 833 seconds. Setup at global route was +0.06 ns, with 35 hold endpoints left
+1 ns, added 621 delay cells (1,701 in all, 61,330 cells) and took 833 seconds. Setup at global route was +0.06 ns, with 35 hold endpoints left
 for the ECO.
