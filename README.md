@@ -38,8 +38,9 @@ run 13's final GDS (DRC as at a release, without the kit's extra rules, which ra
 | Bench runs on the RTL, and on the synthesized and final netlists | all pass | 13 of 13, gate-level 20 of 20 | `71d8f02`, run 13 |
 | Line and branch coverage | 90% | 99.85%, 99.63% | `71d8f02`, run 13, and CI |
 | Mutants caught, all and control logic | 85%, 70% | 96.7%, 95.0% | `71d8f02`, run 13 |
-| Cells, synthesized without buffers | about 31,000 planned | 41,308 | `71d8f02`, run 13 |
-| Placed cells | at most 62,000 | 61,330, 61.3% utilization | `71d8f02`, run 13 |
+| Synthesized cells, ABC's buffers included (sign-off's `synth_cells`) | at most 93,000, 1.5 times the locked `cells` of 62,000 | 80,206 | `71d8f02`, run 13 |
+| Synthesized logic cells, without buffers (`logic_cells`) | about 31,000 planned | 41,308 | `71d8f02`, run 13 |
+| Placed cells, with scan, tree, repair and diodes (`placed_cells`) | no limit | 61,330, 61.3% utilization | `71d8f02`, run 13 |
 | Die outline, fixed at RTL freeze | 2,356.80 x 1,583.82 um | held | `71d8f02`, run 13 |
 | Setup, every mode, slow corner | 0 ns | +0.138 ns (func) | `71d8f02`, run 13 |
 | Hold, every mode and corner | 0 ns | +0.031 ns (shift, func and capture, fast) | `71d8f02`, run 13 |
@@ -56,8 +57,11 @@ run 13's final GDS (DRC as at a release, without the kit's extra rules, which ra
 | SRAM pin band on the final layout (`check-floorplan`) | within 60 um of the pin | all within, worst input 54.3 um, worst output 54.5 um | `71d8f02`, run 13 |
 | Clock tree at the slow corner, the flow's own extraction (`6_final_clock.rpt`) | | insertion 2.49 to 3.38 ns, register skew 0.89 ns | `71d8f02`, run 13 |
 
-The plan estimated 31,000 cells. The design needs 41,308 at 16 lanes, and 16 lanes are needed
-for four cycles per pixel. `runs/01_first_synthesis.rst` gives the count by unit.
+The plan estimated 31,000 cells. The design needs 41,308 logic cells at 16 lanes, and 16
+lanes are needed for four cycles per pixel. Sign-off's size check counts every synthesized
+cell, ABC's buffers included, against 1.5 times the locked `cells` setting, and does not
+bound the placed cells, which include the buffers that the flow removes after synthesis and
+rebuilds in repair. `runs/01_first_synthesis.rst` gives the count by unit.
 
 Known weaknesses:
 
@@ -70,9 +74,6 @@ Known weaknesses:
   `GRT-0232` (`runs/07_closure.rst`).
 - Setup closes with 138 ps and hold with 31 ps at sign-off. The ECO stops at its first round
   that is clean on extraction against goals of 20 ps.
-- The ECO stage runs again when its scripts change, since their hashes stamp it, but not
-  when the number of rounds or the goals in `flow/flow.mk` change: after such a change,
-  `rm build/flow/eco.hash` forces it.
 - The nets into the leaf buffers are long, and the slowest transition in the block is
   2.107 ns at `sram_leaf_1372/A` against the kit's 2.507 ns (run 13). The flow's own limit of 0.75 ns
   is not met on such nets.
