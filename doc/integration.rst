@@ -335,9 +335,11 @@ the west and east edges on Metal3, all placed by the flow within the ranges belo
        ``m_axis_tready``
      - below the keep-out
    * - South
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``,
-       ``bist_*``
-     - east of the south macro row
+     - ``clk``
+     - x = 1,749 to 1,759 um, the west end of the south range
+   * - South
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``bist_*``
+     - east of ``clk`` to the south-east corner
 
 ``doc/interface.rst`` gives every port's function and protocol.
 
@@ -345,8 +347,8 @@ Clock and reset
 ---------------
 
 ``clk`` is the only clock, 103 MHz (9.71 ns) in functional operation. In test mode the chip
-muxes its 25 MHz (40 ns) scan clock onto the same pin. Sign-off times both with 0.05 ns of
-setup and 0.3 ns of hold uncertainty. The tree starts at the pin, and its insertion delay
+muxes its 25 MHz (40 ns) scan clock onto the same pin. Sign-off times both with 0.3 ns of
+setup and 0.05 ns of hold uncertainty. The tree starts at the pin, and its insertion delay
 is in the timing models (a mean of 2.75 ns at the slow corner, run 13).
 
 ``rst_n`` is asynchronous, active low, and enters a two-flop synchronizer. It must be held low
