@@ -141,12 +141,21 @@ foreach gate $gates {
 }
 
 # UNGATED SINKS
-# The macros' clock pins and the few ungated registers get a leaf buffer for each group
-# and a chain at it that stands in for the gate, its pads and its branch levels.
+# The few ungated registers get a leaf buffer for each group and a chain at it that
+# stands in for the gate, its pads and its branch levels. The macros' clock pins get
+# leaves without a chain, and the trim below pads them to a set time ahead of the
+# registers, so that hold at the SRAM inputs has room (the slow view asks up to 1 ns).
 set root_net [$::tree_block findNet clk]
 set ungated {}
+set macro_pins {}
 foreach iterm [tree_loads $root_net] {
-  if {![string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
+  set master [[$iterm getInst] getMaster]
+  if {[string match sg13g2_*lgcp_* [$master getName]]} {
+    continue
+  }
+  if {[$master isBlock]} {
+    lappend macro_pins [concat [list $iterm] [tree_location $iterm]]
+  } else {
     lappend ungated [concat [list $iterm] [tree_location $iterm]]
   }
 }
@@ -159,6 +168,13 @@ foreach leaf [tree_level $root_net $ungated $::tree_leaf_reach] {
   }
   dict set ::tree_leaves [$input getInst] [[[[lindex $entry 0] getInst] findITerm X] getNet]
   lappend root_entries $entry
+}
+set ::tree_macro_leaves {}
+foreach leaf [tree_level $root_net $macro_pins $::tree_leaf_reach] {
+  set inst [[lindex $leaf 0] getInst]
+  dict set ::tree_leaves $inst [[$inst findITerm X] getNet]
+  lappend ::tree_macro_leaves $inst
+  lappend root_entries $leaf
 }
 foreach gate $gates {
   lappend root_entries [concat [list [$gate findITerm CLK]] [tree_location [$gate findITerm CLK]]]
@@ -175,17 +191,26 @@ foreach reach [concat $::tree_root_reach 1e9 1e9 1e9] {
 }
 
 # TRUNK
-# Repeaters from the pin to the root buffer, no more than a trunk step apart.
+# Repeaters from the pin to the root buffer, no more than a trunk step apart. The trunk
+# runs north from the pin first and then across, because REF 2 and REF 3 stand west of
+# the pin along the south edge and a straight line would cross REF 3.
 lassign [lindex $root_entries 0] root_input root_x root_y
 set pin_box [[lindex [[$::tree_block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set trunk_length [expr {(abs($root_x - $pin_x) + abs($root_y - $pin_y)) / double($::tree_dbu)}]
+set rise [expr {abs($root_y - $pin_y)}]
+set trunk_length [expr {(abs($root_x - $pin_x) + $rise) / double($::tree_dbu)}]
 set trunk_stages [expr {int(ceil($trunk_length / $::tree_trunk_step)) - 1}]
 for {set stage $trunk_stages} {$stage >= 1} {incr stage -1} {
-  set fraction [expr {double($stage) / ($trunk_stages + 1)}]
-  tree_buffer $root_net [tree_loads $root_net] [expr {$pin_x + ($root_x - $pin_x) * $fraction}] \
-    [expr {$pin_y + ($root_y - $pin_y) * $fraction}]
+  set distance [expr {$trunk_length * $::tree_dbu * $stage / ($trunk_stages + 1)}]
+  if {$distance <= $rise} {
+    set x $pin_x
+    set y [expr {$pin_y + ($root_y > $pin_y ? 1 : -1) * $distance}]
+  } else {
+    set x [expr {$pin_x + ($root_x > $pin_x ? 1 : -1) * ($distance - $rise)}]
+    set y $root_y
+  }
+  tree_buffer $root_net [tree_loads $root_net] $x $y
 }
 
 # SIZES
@@ -229,9 +254,14 @@ puts "Clock tree: $built buffers, branch depth $branch_depth, root levels $root_
 
 # TRIM
 # Arrivals at the slow corner on placement parasitics. Each branch that is early against
-# the mean arrival of all sinks gets pads at its gate, then each leaf that is still two
-# pads early gets pads of its own. A pad is counted at the mean delay that the first
-# round's pads added.
+# the target gets pads at its gate, then each leaf that is still two pads early gets pads
+# of its own. A pad is counted at the mean delay that the first round's pads added. The
+# target is the mean over the registers, raised where a leaf of port registers is later
+# than the port allowance below it, because sign-off holds port registers within 500 ps
+# of the mean at every corner and routing moved leaves by up to 0.3 ns against this
+# estimate. Macro leaves are trimmed to the advance ahead of the target.
+set ::tree_macro_advance 0.8
+set ::tree_port_allowance 0.15
 proc tree_leaf_arrivals {} {
   estimate_parasitics -placement
   set arrivals [dict create]
@@ -251,29 +281,97 @@ proc tree_leaf_arrivals {} {
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+
+# Port registers are those that an input other than the clock and the held test inputs
+# reaches through logic, or that reach an output through logic.
+proc tree_is_register {inst} {
+  return [regexp {^sg13g2_(s?df|dll)} [[$inst getMaster] getName]]
+}
+
+proc tree_port_walk {nets forward} {
+  set seen [dict create]
+  set registers [dict create]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$forward == [$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[tree_is_register $inst]} {
+          dict set registers $inst 1
+        } elseif {![[$inst getMaster] isBlock] && ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+          foreach other [$inst getITerms] {
+            if {$forward == [$other isOutputSignal] && [$other getNet] ne "NULL"
+                && [[$other getNet] getSigType] eq "SIGNAL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+
+set input_nets {}
+set output_nets {}
+foreach bterm [$::tree_block getBTerms] {
+  if {[$bterm getName] in {clk scan_en test_mode} || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    lappend input_nets [$bterm getNet]
+  } else {
+    lappend output_nets [$bterm getNet]
+  }
+}
+set port_registers [dict merge [tree_port_walk $input_nets 1] [tree_port_walk $output_nets 0]]
+set port_leaves [dict create]
+foreach inst [dict keys $port_registers] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    dict set port_leaves [tree_driver [$clock_pin getNet]] 1
+  }
+}
+
 set leaf_times [tree_leaf_arrivals]
 set branch_times [dict create]
 dict for {leaf time} $leaf_times {
   if {![dict exists $::tree_leaves $leaf]} {
     utl::error FLW 971 "Clock sink behind [$leaf getName], which is not a leaf of the tree."
   }
-  dict lappend branch_times [dict get $::tree_leaves $leaf] $time
+  if {$leaf ni $::tree_macro_leaves} {
+    dict lappend branch_times [dict get $::tree_leaves $leaf] $time
+  }
 }
-# The target is the mean over all sinks, so that pads go only on early branches.
 set all_times [concat {*}[dict values $branch_times]]
-set target [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set mean [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set port_latest $mean
+dict for {leaf time} $leaf_times {
+  if {[dict exists $port_leaves $leaf]} {
+    set port_latest [expr {max($port_latest, $time)}]
+  }
+}
+set target [expr {max($mean, $port_latest - $::tree_port_allowance)}]
 set pad_delay 0.08
 set pads 0
 set padded [dict create]
 dict for {net times} $branch_times {
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set count [expr {int(round(($target - $mean) / $pad_delay))}]
+  set branch_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set count [expr {int(round(($target - $branch_mean) / $pad_delay))}]
   if {$count > 0} {
     set box [[tree_driver $net] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     tree_pad $net $count $x $y
-    dict set padded $net [list $mean $count]
+    dict set padded $net [list $branch_mean $count]
     incr pads $count
   }
 }
@@ -292,18 +390,33 @@ dict for {net entry} $padded {
 if {[llength $added]} {
   set pad_delay [expr {[tcl::mathop::+ {*}$added] / [llength $added]}]
 }
+
+# Leaves of port registers and of macros are padded from one pad early, the rest from two.
 set leaf_pads 0
+set macro_pads 0
 dict for {leaf time} $leaf_times {
-  set count [expr {int(round(($target - $time) / $pad_delay))}]
-  if {$count >= 2} {
+  set goal $target
+  set least 2
+  if {$leaf in $::tree_macro_leaves} {
+    set goal [expr {$target - $::tree_macro_advance}]
+    set least 1
+  } elseif {[dict exists $port_leaves $leaf]} {
+    set least 1
+  }
+  set count [expr {int(round(($goal - $time) / $pad_delay))}]
+  if {$count >= $least} {
     set input [$leaf findITerm A]
     lassign [tree_location $input] x y
     set net [$input getNet]
     for {set index 0} {$index < $count} {incr index} {
       set input [lindex [tree_buffer $net [list $input] $x $y] 0]
     }
-    incr leaf_pads $count
+    if {$leaf in $::tree_macro_leaves} {
+      incr macro_pads $count
+    } else {
+      incr leaf_pads $count
+    }
   }
 }
-puts [format "Clock tree trim: target %.3f ns, %d pads at branches, %d at leaves, %.3f ns a pad." \
-  $target $pads $leaf_pads $pad_delay]
+puts [format "Clock tree trim: register mean %.3f ns, latest port leaf %.3f ns, target %.3f ns, %d pads at branches, %d at leaves, %d at macro leaves, %.3f ns a pad." \
+  $mean $port_latest $target $pads $leaf_pads $macro_pads $pad_delay]
