@@ -12,10 +12,13 @@ global_connect
 # SLEW AND TIMING REPAIR
 # Port budgets count from the built tree, so the SDC is read again before repair. Hold
 # buffers and the tree move loads, so slew and capacitance are repaired ahead of timing.
+# test_mode is released for slew repair, which skips nets held constant.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,97 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Leaf buffers and diodes released: $released"
 
+# FEEDS
+# The BIST port registers serve six macros and the reference store's write bus four, so
+# a net into the leaf buffers runs across the die. Each group of leaf buffers on such a
+# net gets a feed buffer of its own at the group, and repair then drives the feeds.
+# Repair on the ECO's extracted wires could not hold these nets under 0.97 ns once the
+# route had made them (4.5 ns behind its own repeaters), so they are built here.
+set feed_reach 150.0
+set feed_distance 200.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc feed_center {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+               [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]
+}
+
+set feed_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match sram_leaf_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+      lappend feed_nets $net
+      break
+    }
+  }
+}
+set feeds 0
+foreach net $feed_nets {
+  set driver ""
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match sram_leaf_* [[$iterm getInst] getName]]} {
+      lappend leaves $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [feed_center [list $driver]] driver_x driver_y
+  set groups {}
+  foreach leaf [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}}}} $leaves] {
+    lassign [feed_center [list $leaf]] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      set group [lindex $groups $index]
+      lassign [feed_center $group] group_x group_y
+      if {[llength $group] < 8 && abs($x - $group_x) + abs($y - $group_y) <= $feed_reach * $dbu} {
+        lset groups $index [concat $group [list $leaf]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $leaf]
+    }
+  }
+  if {[llength $groups] < 2} {
+    lassign [feed_center [lindex $groups 0]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $feed_distance * $dbu} {
+      continue
+    }
+  }
+  foreach group $groups {
+    lassign [feed_center $group] x y
+    set pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $pins \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name sram_feed_$feeds \
+      -net_name sram_feed_net_$feeds
+    incr feeds
+  }
+}
+puts "SRAM feeds: $feeds buffers on [llength $feed_nets] nets into the leaf buffers."
+
+# SLEW REPAIR
+# Repair skips a net that case analysis holds constant. test_mode is held off in the flow,
+# yet sign-off's test modes switch it, so it is released while slews are repaired.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
+
 # SETUP REPAIR
 # repair_design before this step fixes slews and loads only. Setup is repaired here on
 # placement parasitics, so that the tree starts from a placement that meets timing.
