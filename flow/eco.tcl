@@ -56,9 +56,14 @@ set far_pins [llength [sld_far_pin_cells $block $pin_reach]]
 set timing_clean [expr {$setup >= $::env(ECO_SETUP_GOAL) && $hold >= $::env(ECO_HOLD_GOAL)
                         && $slews == 0 && $loads == 0 && $fanouts == 0 && $sram_misses == 0}]
 set clean [expr {$timing_clean && $far_pins == 0}]
+# Pin cells go back once setup, hold and loads are clean, even with slews open: a
+# read-data register 141 um from its pin is itself a slew miss, and in run 19 four rounds
+# that kept waiting for clean slews never returned it.
+set returning [expr {$far_pins > 0 && $setup >= $::env(ECO_SETUP_GOAL) && $hold >= $::env(ECO_HOLD_GOAL)
+                     && $loads == 0 && $fanouts == 0 && $sram_misses == 0}]
 set summary [format "ECO round %d, before repair: setup %.3f ns, hold %.3f ns, %d slew (over 0.97 ns), %d load and %d fanout misses, %d SRAM pin misses, %d pin cells over %.0f um: %s." \
   $round $setup $hold $slews $loads $fanouts $sram_misses $far_pins $pin_reach \
-  [expr {$clean ? "clean" : ($timing_clean ? "return pin cells" : "repair")}]]
+  [expr {$clean ? "clean" : ($returning ? "return pin cells" : "repair")}]]
 puts $summary
 set channel [open $::env(REPORTS_DIR)/5_eco_round.rpt w]
 puts $channel $summary
@@ -84,9 +89,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# A round whose timing and electrical judgement is clean repairs nothing, and only returns
-# pin cells (below).
-if {!$timing_clean} {
+# A round that returns pin cells repairs nothing else (below).
+if {!$returning} {
   # A clock route that has to pass around a macro gave register clock pins up to 300 ps of
   # slew at typical, which placement parasitics did not show. The distant sinks get their
   # own buffers again, judged on the extracted wires.
@@ -98,7 +102,9 @@ if {!$timing_clean} {
   # pin at 2.4 ns. Small buffers are left out, and the ECO runs twice, so that the second
   # round sees the first round's wires extracted.
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
 
@@ -112,7 +118,9 @@ if {!$timing_clean} {
   # run 11's database a round without that turned hold12435 from sg13g2_dlygate4sd3_1 into
   # sg13g2_buf_4, and hold fell to -0.285 ns at A_BIST_BM[57] of REF 2.
   estimate_parasitics -placement
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Unchanged cells are locked during legalization, so that only new and resized ones move.
@@ -126,13 +134,12 @@ foreach inst [$block getInsts] {
   }
 }
 # Pin cells that stand too far from their SRAM pins go back to their bands, locked, and
-# the cells on their new sites move instead. This happens only in a round whose timing
-# and electrical judgement is clean, and that round repairs nothing else. With 44 pin
+# the cells on their new sites move instead. That round repairs nothing else. With 44 pin
 # cells returned beside the first round's 700 repairs, that round's detailed route still
 # had 388 violations after 80 minutes, one thread busy 14 minutes an iteration; run 12's
 # whole first round took 58 minutes.
 set returned {}
-if {$timing_clean} {
+if {$returning} {
   set returned [sld_return_pin_cells $block $pin_return_reach]
 }
 if {[llength $returned] > 0} {
