@@ -7,7 +7,9 @@ run that covers it. Row R11 was found while deriving the ring's column lags, row
 come from a second review of the plan, row R15 was found by the ``packets`` run, and rows
 R16 to R27 come from a review of the changed plan by a reader who saw only the requirements
 and the project's documents. Rows R16 to R20, R23 and R25 were already handled in the RTL
-when they were found, and the documents now state the rule. Bench runs are named by their plusargs
+when they were found, and the documents now state the rule. Rows R28 to R35 come from a
+review of the clock tree of release 1.2 by a reader who had only the requirements and the
+changed specification, and who reported failing cases only. Bench runs are named by their plusargs
 (``+test=...``) and are listed in ``tb/README.rst``.
 
 .. list-table::
@@ -197,6 +199,76 @@ when they were found, and the documents now state the rule. Bench runs are named
      - minor
      - Figures recomputed from the final floorplan in the specification.
      - ``check-floorplan``
+   * - R28
+     - The mid-traffic reset with the output buffer full and ``m_axis_tready`` low keeps the
+       stall high. A unit reset copy behind a gate whose enable holds the stall would never
+       load, and its unit would stay out of reset.
+     - major
+     - Not a fault of the design. Flat synthesis merges the units' reset copies into
+       ``u_bist.reset_copy`` and ``g_lane[8].u_lane.reset_copy``, both on the root net
+       without a gate, so each loads at every edge. The specification now says so.
+     - ``+test=reset`` (reset with the output stalled) on the RTL and the final netlist, and
+       the four-state reset check
+   * - R29
+     - Chains of 702 and 703 flip-flops stitched by location cross leaves, branches and the
+       ungated registers hundreds of times. With 0.73 ns of skew a shift step of clock-to-Q
+       and a few microns of wire can miss hold, and repair in the functional mode would not
+       see it. The specification also said that every flip-flop is replaced, and that the
+       synchronizer is left out.
+     - major
+     - The flow leaves ``scan_en`` free, so hold repair treats shift paths at the functional
+       period. Sign-off times hold in the shift mode at every corner. The specification now
+       says that scan replaces every flip-flop but the two of the synchronizer.
+     - Sign-off ``slack`` (hold, shift mode, fast corner) and ``check-scan`` on the final
+       layout
+   * - R30
+     - The pads are counted at the slow corner only. If pad and wire delay scale apart by 7%
+       between the corners, 0.73 ns of wire-driven spread leaves about 51 ps of mismatch at
+       fast, all of the hold uncertainty.
+     - major
+     - Hold is repaired at both corners at every stage, and the tree report gives the
+       arrivals at both corners.
+     - Sign-off ``slack`` (hold at fast in every mode) and ``clocks`` (port registers at
+       every corner)
+   * - R31
+     - If the pin band gave the macro clock pins a leaf buffer as well, the macros would be
+       clocked one stage after the registers, which adds to the SRAMs' hold need.
+     - major
+     - The pin band leaves ``A_CLK`` and ``A_BIST_CLK`` out. The macro leaves are trimmed
+       0.8 ns ahead of the registers, since the SRAM hold time at the slow corner is near
+       1 ns.
+     - Tree report of run 20 (macros 0.82 ns before the mean) and sign-off ``slack`` (hold
+       at the SRAM inputs)
+   * - R32
+     - The port registers at the west, east and south edges are the sinks farthest from
+       the root, where the late tail lies, and no step pulls a late branch back. 0.28 ns
+       from the mean on placement parasitics leaves little for routing against 500 ps.
+     - major
+     - The trim target is raised to within 0.15 ns of the latest leaf of port registers,
+       and those leaves are padded from one pad early. Port budgets count from the mean
+       that the SDC measures at each corner once the tree is built.
+     - Sign-off ``clocks`` (port skew at every corner)
+   * - R33
+     - Level 3 of the root and the branches allows a 4,000 um half perimeter, the whole die,
+       and a ``sg13g2_buf_16`` sized on capacitance alone then drives about 700 fF with its
+       far end 2 mm away. Slew is given only at register clock pins.
+     - minor
+     - Accepted for this release. The longest tree nets (up to 1.76 mm in run 20) reach
+       0.91 ns on placement parasitics, under the 0.97 ns design rule. Sign-off holds every
+       pin of the tree to that rule and the register clock pins to 150 ps.
+     - Sign-off ``electrical`` and ``clocks``
+   * - R34
+     - The trunk on the straight line from the pin to the registers' centroid crosses REF 3
+       for about 350 um, and its first repeater falls on the macro's edge.
+     - minor
+     - The trunk runs north from the pin and then across.
+     - Tree stage of run 20 (placement check after the tree)
+   * - R35
+     - The plan gives clock power only, and no total power against 26 mW.
+     - minor
+     - Both figures are goals of the sign-off configuration, on the sustained workload at
+       typical.
+     - Sign-off goals ``clock_power_mw`` and ``power_mw``
 
 The review left these estimates unchanged, to be replaced by measured figures: the stall
 throughput with a two-entry output buffer (about 73% against the bar of 70%), the outline

@@ -294,7 +294,7 @@ unit copies and one edge with the gates open, four cycles in all. ``interface.rs
 eight, which leaves margin for the metastable first stage.
 
 In test mode ``rst_n`` drives the pipeline reset directly. Scan insertion replaces every
-flip-flop with a scan flip-flop and stitches eight chains by placement, balanced to within
+flip-flop but the two of the synchronizer with a scan flip-flop and stitches eight chains by placement, balanced to within
 one flip-flop. No chain ends on the synchronizer's first stage. Each ``scan_out`` pin is its
 chain's last flip-flop ANDed with ``scan_en``. Outside shift the last flip-flop holds
 functional data that may be unknown after reset, so the gate keeps the pin low there, as in
@@ -309,9 +309,11 @@ nearest the registers' centroid (1,328, 734 um) from which the trunk reaches the
 without crossing a macro. In release 1.1 the pin stood at x = 2,240 um.
 
 Every register except four is behind one of the 108 clock gates. The four ungated
-registers are the two synchronizer flip-flops and the reset copies of the BIST unit and of
-lane 8. They share the root net with the twelve clock pins of the macros (``A_CLK`` and
-``A_BIST_CLK`` of each).
+registers are the two synchronizer flip-flops and two reset copies. Flat synthesis merges
+the equal reset copies of the units into ``u_bist.reset_copy`` and
+``g_lane[8].u_lane.reset_copy``, so every unit's reset comes from a register that loads on
+every edge, whatever its unit's gates do. The four share the root net with the twelve clock
+pins of the macros (``A_CLK`` and ``A_BIST_CLK`` of each).
 
 The tree is built by ``flow/clock_tree.tcl`` and not by the tree builder. Every register
 and macro clock pin sees the same stages from the pin:
@@ -324,7 +326,8 @@ and macro clock pin sees the same stages from the pin:
      - Cells
      - Loads
    * - Trunk
-     - Repeaters at most 400 um apart on the line from the pin to the root buffer
+     - Repeaters at most 400 um apart, north from the pin and then across to the root
+       buffer, so that the trunk does not cross REF 3
      - One
    * - Root levels
      - Three. A buffer at the centre of each group of at most eight loads within a half
@@ -345,9 +348,10 @@ and macro clock pin sees the same stages from the pin:
      - Registers
 
 The kit allows a fanout of 8 on every net, clocks included, which sets the group size. The
-ungated registers and the macros get a leaf buffer for each group and a chain of buffers
-at it that stands in for the gate, its pads and its branch levels, so no dummy load is used
-for balance.
+ungated registers get a leaf buffer for each group and a chain of buffers at it that stands
+in for the gate, its pads and its branch levels, so no dummy load is used for balance. The
+macros' clock pins get leaf buffers without a chain and are trimmed to stand 0.8 ns ahead
+of the registers (below). The pin bands give the clock pins no leaf buffer of their own.
 
 Each buffer is sized for what it drives, its pins and 0.145 fF/um over 1.2 times the half
 perimeter of its net: ``sg13g2_buf_2`` up to 30 fF, ``sg13g2_buf_4`` up to 60 fF,
@@ -356,12 +360,25 @@ perimeter of its net: ``sg13g2_buf_2`` up to 30 fF, ``sg13g2_buf_4`` up to 60 fF
 one buffer beside it, an ``sg13g2_buf_2``. Only the trunk and the upper levels of the
 widest gates need an ``sg13g2_buf_16``.
 
-After the build the arrivals are estimated at the slow corner on placement parasitics. A
-branch whose mean arrival is earlier than the mean over all sinks gets pads at its gate, one
-for each 94 ps (the delay of an ``sg13g2_buf_2`` pad at the slow corner), and a leaf that is
-still two pads early gets pads at its input. Late branches are left as they are. The SDC
-is then read again with the tree built, so that port budgets count from the mean clock
-arrival, and slew, setup and hold are repaired in that order.
+After the build the arrivals are estimated at the slow corner on placement parasitics, and
+pads even them out towards a target. The target is the mean arrival over the registers,
+raised where the latest leaf of port registers stands more than 0.15 ns after it. Sign-off
+holds every register on a port path within 500 ps of the mean at every corner, and routing
+moved arrivals by up to 0.3 ns against this estimate, so no port register may start near the
+limit. A port register is one that an input other than ``clk``, ``scan_en`` and
+``test_mode`` reaches through logic, or one that reaches an output through logic. A branch
+whose mean arrival is earlier than the target gets pads at its gate, one for each pad delay
+(0.08 to 0.09 ns for an ``sg13g2_buf_2`` at the slow corner), and a leaf that is still two
+pads early gets pads at its input, a leaf of port registers from one pad. Late branches are
+left as they are. The SDC is then read again with the tree built, so that port budgets
+count from the mean clock arrival, and slew, setup and hold are repaired in that order.
+
+The macro leaves are padded to 0.8 ns before the target. The SRAMs' hold time at the slow
+corner is near 1 ns on the data and BIST inputs. With the macros on the registers' mean,
+hold repair at global route found 804 failing endpoints in run 14 and stopped with
+``GRT-0232`` in run 17.
+The early clock costs the SRAM inputs 0.8 ns of setup, where the address has about 5 ns to
+spare, and gives the read path the same 0.8 ns.
 
 Small buffers carry most of the saving. In release 1.1 the tree builder put an
 ``sg13g2_buf_16`` on every stage, 2,082 of them for 5,632 clock pins, and these took 15.2 of
@@ -617,6 +634,15 @@ to all six macros, reaches each macro through its leaf buffers, so the BIST late
 unchanged. The registers of the stream ports (``s_axis_*`` on the west edge, ``m_axis_*``
 on the east edge) and of ``bist_dout`` on the south edge are placed at their pins by the
 same script.
+
+The nets behind the leaf buffers are long. A BIST port register serves six macros and a bit
+of the reference store's write bus four, so one net crosses the die to a leaf buffer in
+every band. After the first legalization, ``flow/post_place.tcl`` gives every group of leaf
+buffers on such a net (at most eight within 150 um) a feed buffer (``sg13g2_buf_4``) at the
+group's centre, and slew repair then drives the feeds from the register with repeaters. A
+net whose leaf buffers form one group within 200 um of the driver gets no feed. The net
+behind each leaf buffer is then short, and the long part of the route is a chain of
+repeaters that placement built and the ECO only keeps.
 
 The band along REF 0 and REF 2 lies inside the strip of eight rows that their channels keep
 open. On the global route of run 10 the worst SRAM input transition was 0.265 ns and the

@@ -194,3 +194,59 @@ Global routing had no overflow (Metal2 53%, Metal3 51%). Its hold repair found 8
 endpoints, most of them SRAM data and BIST inputs, whose hold time at the slow corner is near
 1 ns, added 621 delay cells (1,701 in all, 61,330 cells) and took 833 seconds. Setup at global route was +0.06 ns, with 35 hold endpoints left
 for the ECO.
+
+Run 14's ECO was stopped. Its first round judged the routed database at the 0.97 ns design
+rule and inserted repeaters on the nets into the SRAM leaf buffers, and the next round's
+extraction showed transitions up to 4.5 ns behind those repeaters, since their new nets had
+had no extracted wires when repair sized them. Repair at the end of the flow could not build
+what these nets needed, so the feeds below were moved to placement.
+
+Runs 15 to 19
+-------------
+
+The databases, logs and commits of runs 15 to 19 did not survive the machine that ran them,
+and their flow changes are in run 20's flow. The figures below come from the notes kept
+while they ran.
+
+- Runs 15 and 16 built feed buffers at placement, one for each group of leaf buffers on a
+  net that crosses the die, and judged the slews at global route. Together with the
+  repeaters and splits that repair then made (about 1,100 feeds, 490 splits and 300
+  ``sg13g2_buf_8`` repeaters, 4.5% of the cell area), no net into a leaf buffer was over
+  0.97 ns at global route.
+- Run 17 added a second version of the tree, with the trunk along REF 3 and branches
+  trimmed to the register mean, to the feeds. Hold repair at global route stopped with
+  ``GRT-0232``, held at SRAM data inputs whose hold time at the slow corner is near 1 ns.
+- Run 18 put the exclusive region over the pin bands back, on the first version of the tree,
+  and global routing passed without ``GRT-0232``. It was not taken further.
+- Run 19 clocked the macros 0.8 ns ahead of the register mean and ran to the final layout and
+  a full sign-off, which failed with 26 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run 19, sign-off
+     - Figure
+   * - Power on the sustained workload, typical
+     - 21.95 mW, of which 7.59 mW is the clock (goals 26 and 10 met)
+   * - Setup, hold
+     - +0.064 ns, +0.010 ns
+   * - Static IR drop
+     - 0.22%
+   * - Placed cells, cell area
+     - 62,586, 953,670 um2
+   * - ``clocks``
+     - failed: port registers under ``u_bist.u_request_gate`` 0.79 ns from the mean; register
+       skew 1.34 ns routed, against 0.66 ns at the tree stage
+   * - ``electrical``
+     - failed: 30 pins over 0.97 ns, on ``test_mode`` (1.281 ns), one ``sg13g2_nand3_1``
+       output and the SRAM read-data registers
+   * - ``check-floorplan``
+     - failed: 5 read-data registers over 60 um from their pins, the worst 141 um
+
+ECO rounds 3 to 6 of run 19 each found the same 30 slews and changed nothing. Case analysis
+holds ``test_mode`` at 0 in the flow, and repair skips a net that is constant, together with
+the logic that the constant reaches. The read-data registers had been moved off their band
+by legalization, and the round that returns pin cells waited for a round with clean slews,
+which never came. Run 20 releases ``test_mode`` for slew repair at every stage and returns
+pin cells once setup, hold and loads are clean.
