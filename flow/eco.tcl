@@ -29,7 +29,29 @@ sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set checks [sta::redirect_string_end]
 puts $checks
+# Sign-off counts fanout without antenna diodes, and the timer counts them as loads: the
+# long clock nets of the tree's upper levels carry up to five diodes from global routing
+# beside their eight buffers (run 21). A fanout miss counts only where the loads other
+# than diodes exceed the limit.
+proc sld_loads_without_diodes {block pin_name} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 962 "Fanout report names an unknown pin: $pin_name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 963 "Fanout report names an unconnected pin: $pin_name"
+  }
+  set loads 0
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  return $loads
+}
 set misses [dict create slew 0 capacitance 0 fanout 0]
+set diode_fanouts 0
 set section ""
 foreach line [split $checks "\n"] {
   if {[regexp {^max (slew|capacitance|fanout)\s*$} $line -> kind]} {
@@ -38,9 +60,19 @@ foreach line [split $checks "\n"] {
     if {$section eq ""} {
       utl::error FLW 961 "A violation outside a known section of report_check_types: $line"
     }
+    if {$section eq "fanout"} {
+      if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> pin_name limit fanout]} {
+        utl::error FLW 964 "Fanout line not understood: $line"
+      }
+      if {[sld_loads_without_diodes $block $pin_name] <= $limit} {
+        incr diode_fanouts
+        continue
+      }
+    }
     dict incr misses $section
   }
 }
+puts "Fanout misses that only antenna diodes make, not counted: $diode_fanouts"
 set_max_transition 0.75 [current_design]
 set slews [dict get $misses slew]
 set loads [dict get $misses capacitance]
