@@ -1,6 +1,10 @@
 Releases
 ========
 
+Release 1.2, which rebuilds the clock tree for power and holds data slews to the design
+limit, is in progress and not released. The README gives its state and its goals, and
+``runs/10_release_1_2.rst`` its runs. Release 1.1 below is the signed-off release.
+
 Release 1.1
 -----------
 

@@ -401,29 +401,40 @@ sign-off's 500 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 25 25 25 25
 
    * - Figure
      - Release 1.1 (run 13)
-     - This tree (run 14)
+     - First build (run 14)
+     - With the trim of this section (run 21)
    * - Clock buffers
      - 2,112 ``sg13g2_buf_16``, 27 ``sg13g2_buf_8``, 453 dummy loads
      - 2,426 ``sg13g2_buf_2``, 345 ``sg13g2_buf_4``, 151 ``sg13g2_buf_8``, 71 ``sg13g2_buf_16``, no dummy load
+     - 2,848 ``sg13g2_buf_2``, 344 ``sg13g2_buf_4``, 151 ``sg13g2_buf_8``, 71 ``sg13g2_buf_16``, no dummy load
    * - Insertion delay at slow, registers
      - 2.77 to 3.39 ns
      - 2.35 to 3.08 ns
+     - 2.64 to 3.17 ns
    * - Register skew at slow
      - 0.62 ns
      - 0.73 ns
+     - 0.53 ns
+   * - Macros against the registers' mean
+     - not recorded
+     - 0.07 ns later
+     - 0.82 ns earlier
    * - Worst clock-pin slew at slow
      - 106 ps
+     - 124 ps
      - 124 ps
    * - Hold delay cells after repair
      - 961
      - 1,080
+     - 465
    * - Clock power, typical
      - 19.3 mW
      - 7.5 mW
+     - not estimated; 7.59 mW at sign-off on run 19's final layout
 
 BIST
 ----
@@ -643,6 +654,13 @@ group's centre, and slew repair then drives the feeds from the register with rep
 net whose leaf buffers form one group within 200 um of the driver gets no feed. The net
 behind each leaf buffer is then short, and the long part of the route is a chain of
 repeaters that placement built and the ECO only keeps.
+
+Slew repair at placement and in the ECO leaves no net longer than 400 um. Repair plans its
+repeaters on the platform's wire model of 0.173 fF/um. The routed nets of run 21 extract at
+a median of 0.19 fF/um of half perimeter, but the long nets that run beside others through
+the channels reach 0.59 fF/um, and with repeaters spaced for the model up to 1.19 mm apart
+they reached 1.73 ns on extraction. At 0.59 fF/um, 400 um is about 0.24 pF and 1 kOhm. The
+limit counts half perimeter, so a net that routes around a macro is not held by it.
 
 The band along REF 0 and REF 2 lies inside the strip of eight rows that their channels keep
 open. On the global route of run 10 the worst SRAM input transition was 0.265 ns and the

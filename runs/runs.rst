@@ -2,7 +2,9 @@ Runs
 ====
 
 Every flow run that decided something, at the slow corner in func mode for setup and the fast
-corner for hold. From run 06 on the figures are sign-off's, on extracted parasitics. Hold before the clock tree is with ideal clocks. Area is the design area of
+corner for hold. From run 06 on the figures are sign-off's, on extracted parasitics, except
+where a run did not reach sign-off: runs 21 to 23 give the ECO's judgement on the extracted
+routed database of their last round, and their area is that after global route. Hold before the clock tree is with ideal clocks. Area is the design area of
 cells and macros. Runs 03a to 03f are the experiments of record 03 on the working tree; their
 settings ended in commit ``6ab1f7d``.
 
@@ -164,6 +166,42 @@ settings ended in commit ``6ab1f7d``.
      - 0
      - 0
      - 2.237
+   * - 19
+     - not kept
+     - clock tree of the specification, feeds, full sign-off
+     - +0.064
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 2.196
+   * - 21
+     - ``daf82dd``
+     - tree with port target and macro advance, feeds; four ECO rounds
+     - +0.061
+     - 0
+     - +0.050
+     - 0
+     - not run
+     - 2.168
+   * - 22
+     - ``daf82dd`` and a region
+     - exclusive region over the pin bands; three ECO rounds
+     - -2.011
+     -
+     - +0.050
+     - 0
+     - not run
+     - 2.171
+   * - 23
+     - ``9cbb78d``
+     - 400 um wire limit at placement; first ECO judgement
+     - -0.731
+     -
+     - -0.099
+     - 0
+     - not run
+     - 2.214
 
 Records:
 
@@ -175,3 +213,6 @@ Records:
 - ``06_first_signoff.rst``: the first full sign-off on a routed GDS, and the ECO rounds
 - ``07_closure.rst``: the SRAM pin band, the scan output gates, the ECO judged on extraction,
   the attempts at the pin band's drift, the release runs of 1.0 and 1.1
+- ``09_clock_power.rst``: the clock tree trials for release 1.2, runs 14 to 19
+- ``10_release_1_2.rst``: runs 20 to 23, the ECO's fanout count, the extracted slews and
+  the wire limit, the region over the pin bands

@@ -21,7 +21,33 @@ which release 1.0 (commit `516fd1c`, run 12) failed with 40 pin cells over 60 um
 The RTL is frozen at commit `7911563`, with a die of 2,356.80 x 1,583.82 um (3.7327 mm2)
 from the 52% starting utilization (`doc/specification.rst`, RTL freeze).
 
-## Targets and results
+## Release 1.2, in progress
+
+Release 1.2 recovers clock power with a clock tree of the project's own
+(`doc/specification.rst`, clock tree) and holds data slews to a design limit of 0.97 ns,
+written into the sign-off SDC of each mode. The RTL and the outline are those of 1.1. It is
+**not signed off**: no run of the present flow has reached a final layout yet, and
+`signoff/pending` lists what the last runs leave open. The goals of the release are in
+`signoff/etamine_sld.toml`.
+
+| Figure | Goal | Release 1.1 (run 13) | Release 1.2 flow, best so far | Run |
+|---|---|---|---|---|
+| Clock power, sustained workload, typical (`clock_power_mw`) | at most 10.0 mW | 19.5 mW | 7.59 mW, sign-off on a final layout | run 19 |
+| Power (`power_mw`) | at most 26.0 mW | 33.9 mW | 21.95 mW, sign-off on a final layout | run 19 |
+| Register skew at the tree stage, slow | | 0.62 ns | 0.525 ns | `9cbb78d`, run 23 |
+| Insertion at the tree stage, slow, registers | | 2.77 to 3.39 ns | 2.64 to 3.17 ns | `9cbb78d`, run 23 |
+| Hold delay cells at the tree stage | | 961 | 463 | `9cbb78d`, run 23 |
+| Clock buffers at the tree stage | | 2,082 `sg13g2_buf_16`, 27 `sg13g2_buf_8`, 453 dummy loads | 2,848 `sg13g2_buf_2`, 344 `sg13g2_buf_4`, 151 `sg13g2_buf_8`, 71 `sg13g2_buf_16` | `daf82dd`, run 21 |
+| Data slew, slow, extracted | at most 0.97 ns | 2.107 ns on the final layout | 113 pins over on the routed database before the ECO, worst 2.59 ns | `9cbb78d`, run 23 |
+| Sign-off | `SIGNOFF PASS` | pass | run 19 failed `clocks`, `electrical` and the floorplan check | run 19 |
+
+Run 19's flow did not survive as commits; its changes are in `769bbfb`, and its figures are
+recorded in `runs/09_clock_power.rst`. Runs 20 to 23 are in `runs/10_release_1_2.rst`.
+Until 1.2 is signed off, `views/` and `runs/signoff.csv` stay those of release 1.1, and a
+`make signoff` of the present flow fails at least the `rebuilt` and `record` checks, which
+compare with them.
+
+## Targets and results of release 1.1
 
 Run 13 is the flow of commit `4dcc55c`. Its stages up to detailed routing are those of run 10
 (commit `c7c1067`, the same stage inputs, and a clean build of them gave the same databases).
@@ -66,27 +92,41 @@ rebuilds in repair. `runs/01_first_synthesis.rst` gives the count by unit.
 Known weaknesses:
 
 - The SRAM pin bands are kept by a repair at the end, not at their cause. Placement fills the
-  bands with other cells (REF 3's to 80%), and the legalizations of the clock tree, global
-  routing and the ECO move leaf buffers and read-data registers along them, up to 110 um
-  from their pins. An ECO round of its own returns them (60 in run 13), and the cells on
-  their new sites move. An exclusive region over the bands from global placement on kept
-  them clear, but in three trials global routing's hold repair then stopped with
-  `GRT-0232` (`runs/07_closure.rst`).
-- Setup closes with 138 ps and hold with 31 ps at sign-off. The ECO stops at its first round
-  that is clean on extraction against goals of 20 ps.
-- The nets into the leaf buffers are long, and the slowest transition in the block is
-  2.107 ns at `sram_leaf_1372/A` against the kit's 2.507 ns (run 13). The flow's own limit of 0.75 ns
-  is not met on such nets.
+  bands with other cells, and the legalizations of the clock tree, global routing and the
+  ECO move leaf buffers and read-data registers along them, up to 110 um from their pins.
+  An ECO round of its own returns them (60 in run 13). An exclusive region over the bands'
+  leaf rows from global placement on kept every pin cell in its band through global
+  routing and three ECO rounds in run 22, without the `GRT-0232` of the three trials of
+  release 1.0 (`runs/07_closure.rst`), but its setup fell to -2.011 ns by the third ECO
+  round, so the return round stays (`runs/10_release_1_2.rst`).
+- Setup closes with 138 ps and hold with 31 ps at sign-off in release 1.1. The ECO stops at
+  its first round that is clean on extraction against goals of 20 ps.
+- Repair plans repeaters on the platform's wire model of 0.173 fF/um, while long data nets
+  in the dense channels extract at 0.45 to 0.6 fF/um, most of it coupling. Run 21 left 159
+  pins over the design limit of 0.97 ns after four ECO rounds (1.73 ns at worst), since
+  repair on extraction saw the misses and its own model did not. Placement and the ECO now
+  leave no net over 400 um; run 23 is the first run with the limit at placement
+  (`runs/10_release_1_2.rst`). Release 1.1 has slews up to 2.107 ns at
+  `sram_leaf_1372/A` against the kit's 2.507 ns (run 13).
+- Scan chains are stitched by placement without regard to the macros, so a hop between two
+  registers on either side of a macro routes around it. In run 23's global route the hop
+  from `u_input.skid_tail[21]` (west edge, y = 919 um) to
+  `u_reference.g_read_data[0].read_data[2]` (y = 1,217 um) across the difference memory was
+  the slowest edge on route estimates, 2.10 ns against a half perimeter of 340 um.
 - The strict reading of the antenna rule, in which only a diode joined at or below a layer
   protects a gate, found 84 markers at 18 SRAM input gates in run 08 (worst ratio 225.5
   against 200) with an edited copy of the kit's deck. That copy is no longer part of the
   project, and no check covers that reading now. Every SRAM input is driven through a leaf
   buffer a few microns away with a diode beside it since run 10, which should leave little
   metal on those nets, but this was not measured.
-- The clock tree at the slow corner has insertion delays of 2.49 to 3.38 ns and 0.89 ns of
-  register skew, and the clock takes 19.5 of 33.9 mW (run 13). The cause is the clock pin's
-  corner position, the 200 um trunk spacing and a tree under each of the 108 clock gates
-  (`runs/07_closure.rst`). It is left for power recovery after the release.
+- The tree's upper levels reach 4,000 um with one `sg13g2_buf_16` a stage, and six of their
+  inputs are over the flow's 0.75 ns at the tree stage (0.91 ns at worst, run 21), within
+  the 0.97 ns limit (review row R33). Global routing puts antenna diodes on these long
+  nets, up to five beside the eight buffers of a net; sign-off counts fanout without them,
+  and the ECO does so since run 21.
+- Release 1.1's clock tree has insertion delays of 2.49 to 3.38 ns and 0.89 ns of register
+  skew on the final layout, and the clock takes 19.5 of 33.9 mW (run 13). Release 1.2's
+  tree addresses it and is not signed off yet.
 - The RTL assertions can fire from a random start before reset in RTL simulation.
 
 ## Sign-off
