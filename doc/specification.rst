@@ -657,9 +657,9 @@ repeaters that placement built and the ECO only keeps.
 
 Slew repair at placement and in the ECO leaves no net longer than 400 um. Repair plans its
 repeaters on the platform's wire model of 0.173 fF/um. The routed nets of run 21 extract at
-a median of 0.19 fF/um of half perimeter, but the long nets that run beside others through
-the channels reach 0.59 fF/um, and with repeaters spaced for the model up to 1.19 mm apart
-they reached 1.73 ns on extraction. At 0.59 fF/um, 400 um is about 0.24 pF and 1 kOhm. The
+a median of 0.19 fF/um of half perimeter, but long nets that route around a macro or
+beside others through the channels reach 0.59 fF/um, and with repeaters spaced for the
+model up to 1.19 mm apart they reached 1.73 ns on extraction. At 0.59 fF/um, 400 um is about 0.24 pF and 1 kOhm. The
 limit counts half perimeter, so a net that routes around a macro is not held by it.
 
 The band along REF 0 and REF 2 lies inside the strip of eight rows that their channels keep

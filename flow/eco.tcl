@@ -136,13 +136,15 @@ if {!$returning} {
   # pin at 2.4 ns. Small buffers are left out, and the ECO runs twice, so that the second
   # round sees the first round's wires extracted.
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-  # Repair plans its repeaters on the platform's wire model, 0.173 fF/um. Long data nets in
-  # the dense channels extract at 0.45 to 0.6 fF/um, most of it coupling: net14190 of run
-  # 21, 1.19 mm across three feeds, had 0.700 pF (0.322 to ground, 0.379 coupling) and
-  # 3.1 kOhm, and 1.73 ns of slew on extraction against 0.48 ns on the estimate. Repair
-  # then found such nets on extraction and placed no repeater on them, since its own model
-  # showed no miss. A net is therefore never longer than the stretch that holds the limit
-  # on extracted wires: 400 um is at most about 0.24 pF and 1 kOhm.
+  # Repair plans its repeaters on the platform's wire model, 0.173 fF/um, over the half
+  # perimeter. The routed nets of run 21 extract at a median of 0.19 fF/um of half
+  # perimeter, but the long ones that route far around or beside others reach 0.59:
+  # net14190 of run 21, 1.19 mm across three feeds, had 0.700 pF and 3.1 kOhm, and 1.73 ns
+  # of slew on extraction against 0.48 ns on the estimate. Repair found such nets on
+  # extraction and placed no repeater on them, since its own model showed no miss. No net
+  # is left longer than 400 um, at most about 0.24 pF and 1 kOhm at 0.59 fF/um, as at
+  # placement (flow/post_place.tcl), where the limit is built in; on its own in the ECO it
+  # changed 3,522 cells of run 21 in one round.
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::sld_max_wire_length
   set_case_analysis 0 [get_ports test_mode]

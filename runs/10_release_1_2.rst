@@ -187,8 +187,12 @@ Run 21's ECO with the wire limit
 
 Round 1 judged the routed database as before and then inserted 2,964 buffers on 2,496
 nets over 400 um, beside the slew, setup and hold repairs: 3,522 cells new, moved or
-resized. Its session then ran on one thread for over 100 minutes in detailed routing,
-against about 50 for a whole first round before.
+resized, one of them moved 489 um by legalization. The incremental global route that
+follows (``global_route -end_incremental``) then ran on one thread for two hours without
+ending, against about 50 minutes for a whole first round before, and the run was stopped.
+Adding the limit in the ECO alone is too large a change for a routed database. Built in
+at placement (run 23), it left the ECO little to add, and global and detailed routing took
+16 and 25 minutes against 8 and 17 in run 21.
 
 Run 22: exclusive region over the pin bands
 -------------------------------------------
@@ -306,11 +310,20 @@ half perimeter or beside others, on round 1's database:
      - 1.558 ns
      - 0.286 ns
 
+Their extracted resistance tells how far they route. Over the two- and three-pin nets of
+more than 100 um, resistance per micron of half perimeter has a median of 1.21 Ohm/um and
+a 90th percentile of 2.11. The nets in the table have 2.45 to 7.71 Ohm/um (``net8363``
+behind ``_125825_/A``: 1,344 Ohm over 174 um), so they route two to six times their half
+perimeter, and their capacitance grows with it (215 fF on ``net8363``, 121 fF of it
+coupling). The misses are detours, not a heavier wire.
+
 The worst is the scan hop from ``u_input.skid_tail[21]`` on the west edge (y = 919 um) to
 ``u_reference.g_read_data[0].read_data[2]`` in REF 0's band (y = 1,217 um): 340 um of half
 perimeter with the difference memory between them, 2.59 ns on extraction. Chains are
 stitched by location without regard to the macros. The wire limit counts half perimeter,
 so it does not see a route around a macro, and it leaves multi-pin nets whose single
-stretches are short. The extra cells also crowded the bands: 121 pin cells stood over
+stretches are short. The next step is at the detours' cause: what stands between the pins
+of each such net (a macro, a full channel mouth), found from the global route's length
+against the half perimeter at global route, before detailed routing. The extra cells also crowded the bands: 121 pin cells stood over
 60 um from their pins after routing, against 1 in run 21, for the return round to bring
 back once setup, hold and loads are clean.
