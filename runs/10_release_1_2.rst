@@ -317,6 +317,20 @@ behind ``_125825_/A``: 1,344 Ohm over 174 um), so they route two to six times th
 perimeter, and their capacitance grows with it (215 fF on ``net8363``, 121 fF of it
 coupling). The misses are detours, not a heavier wire.
 
+Over the whole routed database of run 23 (11,048 signal nets of more than 100 um), 493
+nets have over 3 Ohm per micron of half perimeter and over 600 Ohm, and 355 of them have a
+macro inside the box of their pins. Their drivers are mostly repeaters: 263
+``sg13g2_buf_8``, 127 ``sg13g2_buf_1`` and 75 ``sg13g2_buf_4``. The longest are hops of the
+feed chains that run north and south through the west column, for example ``net10305``:
+its driver ``wire10314`` stands at (484, 503) um in the channel south of the map memory and
+its loads at (486, 654) and (490, 820) um north of it. The macros block Metal1 to Metal4,
+and Metal5, the only layer over them, runs east and west, so no net crosses a macro of the
+west column from south to north: such a hop goes round the column's east end at x = 795 um,
+about 600 um each way from x = 486 um. Repair places the repeaters of a chain on the
+straight line from the driver to the feeds, across the column. A chain that reaches each
+channel of the column through its east mouth, with a buffer there for the groups inside,
+would take these detours away at their cause.
+
 The worst is the scan hop from ``u_input.skid_tail[21]`` on the west edge (y = 919 um) to
 ``u_reference.g_read_data[0].read_data[2]`` in REF 0's band (y = 1,217 um): 340 um of half
 perimeter with the difference memory between them, 2.59 ns on extraction. Chains are

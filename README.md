@@ -101,18 +101,20 @@ Known weaknesses:
   round, so the return round stays (`runs/10_release_1_2.rst`).
 - Setup closes with 138 ps and hold with 31 ps at sign-off in release 1.1. The ECO stops at
   its first round that is clean on extraction against goals of 20 ps.
-- Repair plans repeaters on the platform's wire model of 0.173 fF/um, while long data nets
-  in the dense channels extract at 0.45 to 0.6 fF/um, most of it coupling. Run 21 left 159
-  pins over the design limit of 0.97 ns after four ECO rounds (1.73 ns at worst), since
-  repair on extraction saw the misses and its own model did not. Placement and the ECO now
-  leave no net over 400 um; run 23 is the first run with the limit at placement
-  (`runs/10_release_1_2.rst`). Release 1.1 has slews up to 2.107 ns at
-  `sram_leaf_1372/A` against the kit's 2.507 ns (run 13).
-- Scan chains are stitched by placement without regard to the macros, so a hop between two
-  registers on either side of a macro routes around it. In run 23's global route the hop
+- Data slews are over the design limit of 0.97 ns on extraction in the release 1.2 flow
+  (113 pins before the first ECO repair of run 23, 2.59 ns at worst). The misses are
+  detours: the west column's macros block Metal1 to Metal4, and Metal5, the only layer over
+  them, runs east and west, so a net from one side of a macro to the other goes round the
+  column's east end. The feed chains to the SRAM bands run north and south through the
+  column, and 493 nets of run 23 route more than two and a half times their half perimeter,
+  355 of them with a macro inside their pin box. The 400 um wire limit at placement halved
+  the misses (210 in run 21) but counts half perimeter. Chains that enter each channel
+  through its east mouth are the next step (`runs/10_release_1_2.rst`). Release 1.1 has
+  slews up to 2.107 ns at `sram_leaf_1372/A` against the kit's 2.507 ns (run 13).
+- Scan chains are stitched by placement without regard to the macros. In run 23 the hop
   from `u_input.skid_tail[21]` (west edge, y = 919 um) to
-  `u_reference.g_read_data[0].read_data[2]` (y = 1,217 um) across the difference memory was
-  the slowest edge on route estimates, 2.10 ns against a half perimeter of 340 um.
+  `u_reference.g_read_data[0].read_data[2]` (y = 1,217 um) crosses the difference memory:
+  340 um of half perimeter and 2.59 ns on extraction.
 - The strict reading of the antenna rule, in which only a diode joined at or below a layer
   protects a gate, found 84 markers at 18 SRAM input gates in run 08 (worst ratio 225.5
   against 200) with an edited copy of the kit's deck. That copy is no longer part of the
