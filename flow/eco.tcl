@@ -20,8 +20,6 @@ read_spef -corner fast $spef_dir/5_eco_fast.spef
 # limit would flag those wrongly); the SRAM pins against the macros' limits. The flow's
 # 0.75 ns stays the target of repair.
 set round $::env(ECO_ROUND)
-# The longest net that repair leaves, as at placement (flow/post_place.tcl).
-set ::sld_max_wire_length 400
 set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
 set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
 set_max_transition 0.97 [current_design]
@@ -136,17 +134,8 @@ if {!$returning} {
   # pin at 2.4 ns. Small buffers are left out, and the ECO runs twice, so that the second
   # round sees the first round's wires extracted.
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
-  # Repair plans its repeaters on the platform's wire model, 0.173 fF/um, over the half
-  # perimeter. The routed nets of run 21 extract at a median of 0.19 fF/um of half
-  # perimeter, but the long ones that route far around or beside others reach 0.59:
-  # net14190 of run 21, 1.19 mm across three feeds, had 0.700 pF and 3.1 kOhm, and 1.73 ns
-  # of slew on extraction against 0.48 ns on the estimate. Repair found such nets on
-  # extraction and placed no repeater on them, since its own model showed no miss. No net
-  # is left longer than 400 um, at most about 0.24 pF and 1 kOhm at 0.59 fF/um, as at
-  # placement (flow/post_place.tcl), where the limit is built in; on its own in the ECO it
-  # changed 3,522 cells of run 21 in one round.
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $::sld_max_wire_length
+  repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
   repair_timing -hold -hold_margin 0.05
@@ -162,7 +151,7 @@ if {!$returning} {
   # sg13g2_buf_4, and hold fell to -0.285 ns at A_BIST_BM[57] of REF 2.
   estimate_parasitics -placement
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -max_wire_length $::sld_max_wire_length
+  repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
   set_case_analysis 0 [get_ports test_mode]
 }
 

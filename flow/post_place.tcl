@@ -96,19 +96,9 @@ puts "SRAM feeds: $feeds buffers on [llength $feed_nets] nets into the leaf buff
 # SLEW REPAIR
 # Repair skips a net that case analysis holds constant. test_mode is held off in the flow,
 # yet sign-off's test modes switch it, so it is released while slews are repaired.
-# Repair plans repeaters on the platform's wire model, 0.173 fF/um over the half perimeter.
-# Routed nets extract at a median of 0.19 fF/um of half perimeter, but long ones that route
-# around or beside others reach 0.59. In run 21 the repeaters that this repair put between
-# the feeds stood up to 1.19 mm apart, and 159 pins were over 0.97 ns on extraction after
-# four ECO rounds (1.73 ns at worst, 0.48 ns on the estimate). No net is left longer than
-# 400 um, at most about 0.24 pF and 1 kOhm at 0.59 fF/um. The limit counts half perimeter,
-# so it does not hold a net that routes around a macro.
-set repair_args [list -verbose -max_wire_length 400]
-append_env_var repair_args CAP_MARGIN -cap_margin 1
-append_env_var repair_args SLEW_MARGIN -slew_margin 1
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
-log_cmd repair_design {*}$repair_args
+repair_design_helper
 set_case_analysis 0 [get_ports test_mode]
 
 # SETUP REPAIR
