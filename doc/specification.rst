@@ -655,12 +655,13 @@ net whose leaf buffers form one group within 200 um of the driver gets no feed. 
 behind each leaf buffer is then short, and the long part of the route is a chain of
 repeaters that placement built and the ECO only keeps.
 
-Slew repair at placement and in the ECO leaves no net longer than 400 um. Repair plans its
-repeaters on the platform's wire model of 0.173 fF/um. The routed nets of run 21 extract at
-a median of 0.19 fF/um of half perimeter, but long nets that route around a macro or
-beside others through the channels reach 0.59 fF/um, and with repeaters spaced for the
-model up to 1.19 mm apart they reached 1.73 ns on extraction. At 0.59 fF/um, 400 um is about 0.24 pF and 1 kOhm. The
-limit counts half perimeter, so a net that routes around a macro is not held by it.
+The chains that repair builds from a register to the feeds run on the straight line
+between them. The west column's macros block Metal1 to Metal4, and Metal5, the only layer
+over them, runs east and west, so a hop of a chain from one side of a column macro to the
+other routes round the column's east end. On extraction these hops reach 1.2 to 1.7 ns,
+over the 0.97 ns design rule, while repair, which plans on half perimeter, sees no miss.
+Neither a 400 um limit on nets nor a buffer at each bay's mouth closed them (runs 23 and
+24, ``runs/10_release_1_2.rst``), and the item is open.
 
 The band along REF 0 and REF 2 lies inside the strip of eight rows that their channels keep
 open. On the global route of run 10 the worst SRAM input transition was 0.265 ns and the

@@ -1,7 +1,7 @@
 Release 1.2 runs
 ================
 
-Runs 20 to 22 build the clock tree of ``doc/specification.rst`` with the feeds at the SRAM
+Runs 20 to 24 build the clock tree of ``doc/specification.rst`` with the feeds at the SRAM
 leaf groups, on the frozen RTL and the fixed outline. Figures at the tree stage are the
 flow's own (``4_cts_clock.rpt``, slow corner on placement parasitics); figures at global
 route are the flow's on route estimates; figures of a final layout are sign-off's.
@@ -341,3 +341,40 @@ of each such net (a macro, a full channel mouth), found from the global route's 
 against the half perimeter at global route, before detailed routing. The extra cells also crowded the bands: 121 pin cells stood over
 60 um from their pins after routing, against 1 in run 21, for the return round to bring
 back once setup, hold and loads are clean.
+
+Round 1's repair changed enough that its detailed route stood at 26,506 violations at 90% of
+its first pass after 11 minutes. The run was stopped there, since the detours above are
+placed in by placement and no ECO round can take them out.
+
+Run 24: buffers at the bays' mouths
+-----------------------------------
+
+The west column's macros leave three bays between them (REF 2 to the map memory, the map
+memory to the difference memory, the difference memory to REF 0), open only to the east.
+Run 24 is run 23's flow with one change at placement, in a copy of the checkout on 8
+threads from run 23's synthesis and floorplan (same inputs): after the feeds, each feed
+net's feed and leaf buffers in a bay other than its driver's are driven by a buffer at
+that bay's mouth, at x = 800.6 um, so that the net enters each bay once from the east.
+
+- Placement: 479 mouth buffers; slew repair with the 400 um limit inserted 3,144 buffers on
+  2,472 nets (run 23: 2,583 on 2,259). Placed setup +0.298 ns.
+- Clock tree: as in run 23 (register skew 0.526 ns).
+- Global route stopped with ``GRT-0116``: 74 gcells overflowed (Metal2 3, Metal3 24,
+  Metal4 16, Metal5 60 tracks), most of them at the mouth of the bay between REF 2 and the
+  map memory (x = 700 to 800 um, y = 350 to 550 um) and at that bay's west end. That bay's
+  mouth is 136 um high, and the soft blockage over the bay leaves only the strip along
+  REF 2's pins for cells, so the nets that the mouth buffers gathered there had no room.
+
+The mouths move the detours out of the routes but need room at the bay's east end, which
+this floorplan does not give the narrow bay. Neither the wire limit nor the mouths went
+into the flow.
+
+Flow after these runs
+---------------------
+
+The wire limit at placement (``970c5cb``) also broke the placed design's pin band check:
+in CI on ``9cbb78d``, ``check-floorplan`` failed with 3 SRAM inputs of REF 3 driven from
+more than 60 um (68.6 um at worst), where the flow of ``4cc189d`` passed. ``783f888`` puts
+placement, global route and the ECO back to run 21's, with the ECO's fanout count of
+``b1648d3`` kept. The flow at that commit is run 21's up to routing; its ECO is the one that
+left 159 pins over 0.97 ns in four rounds.

@@ -26,7 +26,8 @@ from the 52% starting utilization (`doc/specification.rst`, RTL freeze).
 Release 1.2 recovers clock power with a clock tree of the project's own
 (`doc/specification.rst`, clock tree) and holds data slews to a design limit of 0.97 ns,
 written into the sign-off SDC of each mode. The RTL and the outline are those of 1.1. It is
-**not signed off**: no run of the present flow has reached a final layout yet, and
+**not signed off**: the present flow is run 21's up to routing, with the ECO's fanout count
+of `b1648d3`; no run of it has reached a final layout yet, and
 `signoff/pending` lists what the last runs leave open. The goals of the release are in
 `signoff/etamine_sld.toml`.
 
@@ -34,11 +35,11 @@ written into the sign-off SDC of each mode. The RTL and the outline are those of
 |---|---|---|---|---|
 | Clock power, sustained workload, typical (`clock_power_mw`) | at most 10.0 mW | 19.5 mW | 7.59 mW, sign-off on a final layout | run 19 |
 | Power (`power_mw`) | at most 26.0 mW | 33.9 mW | 21.95 mW, sign-off on a final layout | run 19 |
-| Register skew at the tree stage, slow | | 0.62 ns | 0.525 ns | `9cbb78d`, run 23 |
-| Insertion at the tree stage, slow, registers | | 2.77 to 3.39 ns | 2.64 to 3.17 ns | `9cbb78d`, run 23 |
-| Hold delay cells at the tree stage | | 961 | 463 | `9cbb78d`, run 23 |
+| Register skew at the tree stage, slow | | 0.62 ns | 0.526 ns | `daf82dd`, run 21 |
+| Insertion at the tree stage, slow, registers | | 2.77 to 3.39 ns | 2.64 to 3.17 ns | `daf82dd`, run 21 |
+| Hold delay cells at the tree stage | | 961 | 465 | `daf82dd`, run 21 |
 | Clock buffers at the tree stage | | 2,082 `sg13g2_buf_16`, 27 `sg13g2_buf_8`, 453 dummy loads | 2,848 `sg13g2_buf_2`, 344 `sg13g2_buf_4`, 151 `sg13g2_buf_8`, 71 `sg13g2_buf_16` | `daf82dd`, run 21 |
-| Data slew, slow, extracted | at most 0.97 ns | 2.107 ns on the final layout | 113 pins over on the routed database before the ECO, worst 2.59 ns | `9cbb78d`, run 23 |
+| Data slew, slow, extracted | at most 0.97 ns | 2.107 ns on the final layout | 159 pins over after four ECO rounds, worst 1.73 ns | `daf82dd` and `b1648d3`, run 21 |
 | Sign-off | `SIGNOFF PASS` | pass | run 19 failed `clocks`, `electrical` and the floorplan check | run 19 |
 
 Run 19's flow did not survive as commits; its changes are in `769bbfb`, and its figures are
@@ -101,16 +102,17 @@ Known weaknesses:
   round, so the return round stays (`runs/10_release_1_2.rst`).
 - Setup closes with 138 ps and hold with 31 ps at sign-off in release 1.1. The ECO stops at
   its first round that is clean on extraction against goals of 20 ps.
-- Data slews are over the design limit of 0.97 ns on extraction in the release 1.2 flow
-  (113 pins before the first ECO repair of run 23, 2.59 ns at worst). The misses are
-  detours: the west column's macros block Metal1 to Metal4, and Metal5, the only layer over
-  them, runs east and west, so a net from one side of a macro to the other goes round the
-  column's east end. The feed chains to the SRAM bands run north and south through the
-  column, and 493 nets of run 23 route more than two and a half times their half perimeter,
-  355 of them with a macro inside their pin box. The 400 um wire limit at placement halved
-  the misses (210 in run 21) but counts half perimeter. Chains that enter each channel
-  through its east mouth are the next step (`runs/10_release_1_2.rst`). Release 1.1 has
-  slews up to 2.107 ns at `sram_leaf_1372/A` against the kit's 2.507 ns (run 13).
+- Data slews are over the design limit of 0.97 ns on extraction in the release 1.2 flow:
+  run 21, whose flow `783f888` carries, left 159 pins over it after four ECO rounds
+  (1.73 ns at worst). The misses are detours: the west column's macros block Metal1 to
+  Metal4, and Metal5, the only layer over them, runs east and west, so a net from one side
+  of a column macro to the other goes round the column's east end. The feed chains to the
+  SRAM bands run north and south through the column, and 493 nets of run 23 route more
+  than two and a half times their half perimeter, 355 of them with a macro inside their pin
+  box. A 400 um wire limit at placement halved the misses (run 23) but broke the placed
+  pin band check, and buffers at the bays' mouths overflowed the narrow bay's mouth at
+  global route (run 24), so neither is in the flow (`runs/10_release_1_2.rst`). Release
+  1.1 has slews up to 2.107 ns at `sram_leaf_1372/A` against the kit's 2.507 ns (run 13).
 - Scan chains are stitched by placement without regard to the macros. In run 23 the hop
   from `u_input.skid_tail[21]` (west edge, y = 919 um) to
   `u_reference.g_read_data[0].read_data[2]` (y = 1,217 um) crosses the difference memory:
