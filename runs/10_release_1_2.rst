@@ -23,7 +23,7 @@ on 8 threads (6 for the clock tree). Its stages through detailed routing are tho
 ``769bbfb``, since only documents changed between the two. Its first ECO was stopped in
 round 1, when the round's judgement showed seven fanout misses that only antenna diodes
 made (below). The ECO of ``b1648d3``, which counts fanout as sign-off does, then ran from
-the routed database, and the stages after it followed in the same checkout.
+the routed database in the same checkout. No stage after the ECO ran.
 
 Placement
 ~~~~~~~~~
@@ -174,7 +174,7 @@ median of 0.19 fF/um (0.18 under 200 um, 0.22 from 400 to 800 um, 0.25 above). T
 are the outliers, long nets that run beside others through the channels or around the
 macros. Repair plans its repeaters on the model, so at placement it spaced them for a
 light wire, and in the ECO, where the net shows the miss on extraction, its own model shows
-none and it places nothing. The ECO was stopped in round 5.
+none and it places nothing. The ECO was stopped after round 4's repair.
 
 Two changes follow from it. In ``1c95c34`` the ECO's repair leaves no net longer than
 400 um (``-max_wire_length``), at most about 0.24 pF and 1 kOhm at the outliers' 0.59
@@ -338,9 +338,10 @@ stitched by location without regard to the macros. The wire limit counts half pe
 so it does not see a route around a macro, and it leaves multi-pin nets whose single
 stretches are short. The next step is at the detours' cause: what stands between the pins
 of each such net (a macro, a full channel mouth), found from the global route's length
-against the half perimeter at global route, before detailed routing. The extra cells also crowded the bands: 121 pin cells stood over
-60 um from their pins after routing, against 1 in run 21, for the return round to bring
-back once setup, hold and loads are clean.
+against the half perimeter at global route, before detailed routing. The extra cells
+also crowded the bands: 121 pin cells stood over 60 um from their pins after routing,
+against 1 in run 21, for the return round to bring back once setup, hold and loads are
+clean.
 
 Round 1's repair changed enough that its detailed route stood at 26,506 violations at 90% of
 its first pass after 11 minutes. The run was stopped there, since the detours above are
