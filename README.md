@@ -202,5 +202,8 @@ and the `signoff` command.
 
 The test command is `bash .ci/run`, which runs the function checks (coverage included), the
 placement, the global route trial and the checks on the placed design, and ends with a
-`ci: N passed, N failed` line. From a clean checkout of `5da9471` with CI=true and an empty
-HOME it took 24 minutes and gave 8 passed, 0 failed.
+`ci: N passed, N failed` line, and installs Icarus Verilog where it is missing. From a
+clean checkout of `783f888` with CI=true and an empty HOME it took 22 minutes on this
+machine with nothing else running and gave 8 passed, 0 failed; the commits after it change
+documents only. On `9cbb78d`, whose placement had the 400 um wire limit, `check-floorplan`
+failed (`runs/10_release_1_2.rst`).
