@@ -149,10 +149,15 @@ if {!$returning} {
   # within each cell's footprint, so that no delay cell of hold repair becomes a buffer: on
   # run 11's database a round without that turned hold12435 from sg13g2_dlygate4sd3_1 into
   # sg13g2_buf_4, and hold fell to -0.285 ns at A_BIST_BM[57] of REF 2.
+  # Repeaters that repair strung across a pocket of the west column are split at the
+  # pockets' mouths (flow/pockets.tcl), as at placement, before the last repair.
+  source $::env(SLD_FLOW_DIR)/pockets.tcl
+  sld_split_pockets $block eco$round
   estimate_parasitics -placement
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
   set_case_analysis 0 [get_ports test_mode]
+  puts "ECO: [sld_count_pocket_nets $block] nets with pins in more than one pocket after repair."
 }
 
 # Unchanged cells are locked during legalization, so that only new and resized ones move.

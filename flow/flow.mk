@@ -17,12 +17,13 @@ flow_sdc_inputs       := constraints/flow.sdc constraints/clock.sdc constraints/
 flow_synth_inputs     := flow/config.mk $(flow_sdc_inputs)
 flow_floorplan_inputs := flow/config.mk flow/floorplan.py flow/outline.tcl flow/post_floorplan.tcl \
                          flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/fastroute.tcl
-flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_interface.tcl flow/pin_release.tcl flow/post_place.tcl
+flow_place_inputs     := flow/config.mk flow/scan_stitch.tcl flow/pins.tcl flow/pin_interface.tcl flow/pin_release.tcl flow/post_place.tcl \
+                         flow/pockets.tcl
 flow_cts_inputs       := flow/config.mk flow/cts.tcl flow/clock_tree.tcl $(flow_sdc_inputs)
 flow_grt_inputs       := flow/config.mk flow/pre_groute.tcl
 flow_route_inputs     := flow/config.mk
 flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/sram_pin_report.tcl \
-                         flow/pin_return.tcl
+                         flow/pin_return.tcl flow/pockets.tcl
 flow_final_inputs     := flow/config.mk
 
 # HASH STAMPS

@@ -96,10 +96,20 @@ puts "SRAM feeds: $feeds buffers on [llength $feed_nets] nets into the leaf buff
 # SLEW REPAIR
 # Repair skips a net that case analysis holds constant. test_mode is held off in the flow,
 # yet sign-off's test modes switch it, so it is released while slews are repaired.
-unset_case_analysis [get_ports test_mode]
-estimate_parasitics -placement
-repair_design_helper
-set_case_analysis 0 [get_ports test_mode]
+# Nets across the west column's pockets are split at the pockets' mouths before repair,
+# and the repeaters that repair strings across a pocket are split once more after it.
+source $::env(SLD_FLOW_DIR)/pockets.tcl
+proc sld_repair_slews {} {
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -placement
+  repair_design_helper
+  set_case_analysis 0 [get_ports test_mode]
+}
+sld_split_pockets [ord::get_db_block] feeds
+sld_repair_slews
+if {[sld_split_pockets [ord::get_db_block] repair] > 0} {
+  sld_repair_slews
+}
 
 # SETUP REPAIR
 # repair_design before this step fixes slews and loads only. Setup is repaired here on
@@ -136,6 +146,12 @@ if {[llength $removed] > 0} {
   estimate_parasitics -placement
   repair_timing_helper -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 }
+
+if {[sld_split_pockets [ord::get_db_block] timing] > 0} {
+  sld_repair_slews
+}
+set crossing [sld_count_pocket_nets [ord::get_db_block]]
+puts "Nets with pins in more than one pocket after placement repair: $crossing"
 
 detailed_placement
 check_placement -verbose
