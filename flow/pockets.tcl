@@ -71,14 +71,26 @@ proc sld_iterm_point {iterm} {
 }
 
 # Nets that the split leaves alone: supply and clock nets, nets on ports, dont_touch nets
-# (the leaf buffers' nets to the SRAM pins), and nets into a clock pin or out of a clock
-# gate, which belong to the tree.
+# (the leaf buffers' nets to the SRAM pins), and nets into a clock pin, out of a clock gate
+# or out of a buffer on a clock net (such as the ECO's clock fanout split), which belong
+# to the tree.
 proc sld_pocket_candidate {net} {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
     return 0
   }
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set inputs {}
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend inputs [[$input getNet] getSigType]
+        }
+      }
+      if {$inputs eq {CLOCK}} {
+        return 0
+      }
+    }
     set pin [[$iterm getMTerm] getName]
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin eq "CLK" || [string match *_CLK $pin]
         || [string match *slgcp* [$master getName]]} {
