@@ -134,6 +134,12 @@ if {!$returning} {
   # pin at 2.4 ns. Small buffers are left out, and the ECO runs twice, so that the second
   # round sees the first round's wires extracted.
   set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+  # A net that the extracted wires show over the limit gets a repeater halfway along its
+  # route first (flow/route_repeaters.tcl), since repair plans on its own wire model and
+  # misses it.
+  source $::env(SLD_FLOW_DIR)/pockets.tcl
+  source $::env(SLD_FLOW_DIR)/route_repeaters.tcl
+  sld_route_repeaters $block $checks eco$round
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports test_mode]
@@ -151,7 +157,6 @@ if {!$returning} {
   # sg13g2_buf_4, and hold fell to -0.285 ns at A_BIST_BM[57] of REF 2.
   # Repeaters that repair strung across a pocket of the west column are split at the
   # pockets' mouths (flow/pockets.tcl), as at placement, before the last repair.
-  source $::env(SLD_FLOW_DIR)/pockets.tcl
   sld_split_pockets $block eco$round
   estimate_parasitics -placement
   unset_case_analysis [get_ports test_mode]

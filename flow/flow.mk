@@ -23,7 +23,7 @@ flow_cts_inputs       := flow/config.mk flow/cts.tcl flow/clock_tree.tcl $(flow_
 flow_grt_inputs       := flow/config.mk flow/pre_groute.tcl
 flow_route_inputs     := flow/config.mk
 flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/sram_pin_report.tcl \
-                         flow/pin_return.tcl flow/pockets.tcl
+                         flow/pin_return.tcl flow/pockets.tcl flow/route_repeaters.tcl
 flow_final_inputs     := flow/config.mk
 
 # HASH STAMPS
