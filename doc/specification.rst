@@ -655,13 +655,31 @@ net whose leaf buffers form one group within 200 um of the driver gets no feed. 
 behind each leaf buffer is then short, and the long part of the route is a chain of
 repeaters that placement built and the ECO only keeps.
 
-The chains that repair builds from a register to the feeds run on the straight line
-between them. The west column's macros block Metal1 to Metal4, and Metal5, the only layer
-over them, runs east and west, so a hop of a chain from one side of a column macro to the
-other routes round the column's east end. On extraction these hops reach 1.2 to 1.7 ns,
-over the 0.97 ns design rule, while repair, which plans on half perimeter, sees no miss.
-Neither a 400 um limit on nets nor a buffer at each bay's mouth closed them (runs 23 and
-24, ``runs/10_release_1_2.rst``), and the item is open.
+The west column's macros block Metal1 to Metal4, and Metal5, the only layer over them,
+runs east and west, so the three bays between them (pockets: REF 2 to the map memory, the
+map memory to the difference memory, the difference memory to REF 0) are open only to the
+east. A net with pins in two pockets routes out of one, round a macro's east end and into
+the other, while repair and timing plan it on the straight line across the macro; on
+extraction such hops reached 1.2 to 1.7 ns, over the 0.97 ns design rule (run 21). A net
+with pins in one pocket and east of the column routes on an L through that pocket's
+mouth, which is the length that repair plans on.
+
+``flow/pockets.tcl`` therefore splits every data net with pins in more than one pocket:
+the driver's pocket keeps its pins on the net (a driver east of the column keeps the
+pocket with the most pins), and each other pocket's pins move to an ``sg13g2_buf_4`` just
+east of that pocket's mouth, spread over the mouth's height. Placement splits after the
+feeds, after slew repair and after setup repair, and the ECO after its own repair, so
+that no chain of repeaters crosses a macro. Clock nets, nets on ports and the dont_touch
+nets of the leaf buffers are left alone. In run 25 placement put 508 mouth buffers and
+left no net across pockets.
+
+Where a routed wire is still longer than repair's estimate, for example a chain that the
+global router takes round the crowded corridor east of the column, the ECO's repair sees
+the extracted miss but plans the buffering on its own wire model and changes nothing.
+``flow/route_repeaters.tcl`` gives each net with an extracted slew over 0.97 ns one
+``sg13g2_buf_8`` halfway along an L-shaped path from the driver to its loads' centre, the
+path leaving and entering pockets through their mouths, or beside the driver where that
+point falls on a macro. Records: ``runs/10_release_1_2.rst``, runs 21 to 26.
 
 The band along REF 0 and REF 2 lies inside the strip of eight rows that their channels keep
 open. On the global route of run 10 the worst SRAM input transition was 0.265 ns and the

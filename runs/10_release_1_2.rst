@@ -1,7 +1,7 @@
 Release 1.2 runs
 ================
 
-Runs 20 to 24 build the clock tree of ``doc/specification.rst`` with the feeds at the SRAM
+Runs 20 to 26 build the clock tree of ``doc/specification.rst`` with the feeds at the SRAM
 leaf groups, on the frozen RTL and the fixed outline. Figures at the tree stage are the
 flow's own (``4_cts_clock.rpt``, slow corner on placement parasitics); figures at global
 route are the flow's on route estimates; figures of a final layout are sign-off's.
@@ -379,3 +379,142 @@ more than 60 um (68.6 um at worst), where the flow of ``4cc189d`` passed. ``783f
 placement, global route and the ECO back to run 21's, with the ECO's fanout count of
 ``b1648d3`` kept. The flow at that commit is run 21's up to routing; its ECO is the one that
 left 159 pins over 0.97 ns in four rounds.
+
+Run 25: the pockets split at placement
+--------------------------------------
+
+Run 25 is the flow of ``e90b836`` in a copy of the checkout on 8 threads (6 for the clock
+tree), from run 21's synthesis and floorplan, whose inputs are the same. It adds
+``flow/pockets.tcl``: every data net with pins in more than one bay (pocket) of the west
+column keeps its driver's pocket, and each other pocket's pins get an ``sg13g2_buf_4``
+east of that pocket's mouth, after the feeds, after slew repair and after setup repair at
+placement, and after the ECO's own repair.
+
+- Placement: 1,067 feeds on 1,015 nets as in run 21, then 508 mouth buffers after the
+  feeds and none after either repair; no net was left with pins in two pockets. Placed
+  setup +0.246 ns (run 21: +0.243).
+- Clock tree: the same figures as run 21 (registers 2.643 to 3.169 ns at slow, skew
+  0.526 ns, 463 delay cells).
+- Global route, 7.6 minutes: no overflow (after ten extra iterations, as in run 21); slew
+  repair found 55 violations (run 21: 138); hold repair 447 endpoints and 359 delay cells
+  (run 21: 301 and 287); clock slack +0.027 ns (run 21: -0.118). On global-route
+  parasitics 6 pins were over 0.97 ns and 21 over 0.75 ns (``slew_report.tcl``).
+- Detailed route: 13.3 minutes, no violation, no antenna violation.
+
+The ECO judged the extracted routed database of each round:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 20 20
+
+   * - Round
+     - Setup (ns)
+     - Hold (ns)
+     - Slew pins over 0.97 ns (run 21)
+     - Pin cells over 60 um
+   * - 1
+     - -0.878
+     - -0.101
+     - 109 (210)
+     - 0
+   * - 2
+     - -1.472
+     - -0.158
+     - 43 (253)
+     - 7
+   * - 3
+     - +0.144
+     - +0.009
+     - 22 (168)
+     - 7
+   * - 4
+     - +0.144
+     - +0.051
+     - 11 (159)
+     - 7
+
+Round 4 returned the pin cells, and the run was stopped during it. The eleven pins of
+round 4 had been over the limit since round 2, unchanged by two repairs:
+
+- nine are the inputs of mouth buffers of the bays north of REF 2's, on three chains whose
+  last repeater (``sg13g2_buf_8``) stands in REF 2's bay. The global router took them east
+  along the bay, past the corridor east of the column, north at x = 1,040 to 1,200 um and
+  back west: ``net14680`` has 2,366 Ohm and 534 fF on 1,211 um of half perimeter
+  (0.44 fF/um, against 0.19 for a typical net), 1.19 ns extracted and 0.47 ns on
+  placement estimates;
+- two are on ``u_reference.next_extra[44]``, a register net of 645 um (1.08 ns).
+
+Repair found 42 slew violations in round 3 and inserted one buffer: it sees the extracted
+miss at the pin but plans the buffering on its own wire model, in which these nets pass.
+Hold repair of the ECO also left four delay cells driving 800 to 940 um along the south
+edge to input buffers (1.0 to 1.4 ns in round 3), which round 3's repair resolved.
+``80ae66e`` therefore gives every net that the extracted wires show over 0.97 ns a buffer
+halfway along its route (``flow/route_repeaters.tcl``). The figures of this run stand for
+the flow of ``748d1eb`` as well, whose only change is in the ECO (a clock guard in the
+pocket split); run 26 is that flow with the route repeaters.
+
+Run 26: the route repeaters
+---------------------------
+
+Run 26 is ``make signoff`` from a clean checkout of ``748d1eb`` with an empty ``build/``,
+on 8 threads (6 for the clock tree), through detailed routing; at ``route.done`` the
+checkout was moved to ``80ae66e``, whose changes are in the ECO's inputs only, and
+``make signoff`` went on from there. The stamps showed every stage up to routing
+unchanged, so the run equals one of ``80ae66e`` from an empty ``build/``. Its stages up to
+routing came out as run 25's: ECO round 1 judged the same database (setup -0.878 ns, hold
+-0.101 ns, 109 slew pins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 13 18 16 16
+
+   * - Round
+     - Setup (ns)
+     - Hold (ns)
+     - Slew pins over 0.97 ns (run 25)
+     - Pin cells over 60 um
+     - Route repeaters
+   * - 1
+     - -0.878
+     - -0.101
+     - 109 (109)
+     - 0
+     - 28 on 33 nets
+   * - 2
+     - -1.945
+     - -0.092
+     - 32 (43)
+     - 7
+     - 6 on 8 nets
+   * - 3
+     - -0.115
+     - +0.009
+     - 7 (22)
+     - 8
+     - 2 on 2 nets
+   * - 4
+     - +0.105
+     - +0.050
+     - 2 (11)
+     - 8
+     - none (pin cells returned: 9)
+   * - 5
+     - +0.094
+     - +0.016
+     - 2
+     - 0
+     - 1 on 1 net
+   * - 6
+     - +0.069
+     - +0.050
+     - 0
+     - 0
+     - clean
+
+Nets skipped by the repeaters are those under 200 um between driver and loads' centre. The
+misses left after round 2 were all of one kind: the ECO's hold repair puts a delay cell
+(``sg13g2_dlygate4sd3_1``) at the port end of a south-edge input's net, 800 to 940 um from
+the input buffer that it drives (1.1 to 1.4 ns), and the next round's repeater, which
+stands beside the delay cell since the halfway point falls on REF 3, takes the wire off
+it. Round 6 found the database clean, so the final layout is one judged on its own
+extracted wires.

@@ -3,7 +3,7 @@ Runs
 
 Every flow run that decided something, at the slow corner in func mode for setup and the fast
 corner for hold. From run 06 on the figures are sign-off's, on extracted parasitics, except
-where a run did not reach sign-off: runs 21 to 23 give the ECO's judgement on the extracted
+where a run did not reach sign-off: runs 21 to 23 and 25 give the ECO's judgement on the extracted
 routed database of their last round, and their area is that after global route; run 24
 stopped at global route, and its overflow is the sum over the layers. Hold before the clock tree is with ideal clocks. Area is the design area of
 cells and macros. Runs 03a to 03f are the experiments of record 03 on the working tree; their
@@ -212,6 +212,15 @@ settings ended in commit ``6ab1f7d``.
      - 103
      - not run
      -
+   * - 25
+     - ``e90b836``
+     - nets across the west column's pockets split at their mouths; four ECO rounds
+     - +0.144
+     - 0
+     - +0.051
+     - 0
+     - not run
+     - 2.175
 
 Records:
 
@@ -224,6 +233,6 @@ Records:
 - ``07_closure.rst``: the SRAM pin band, the scan output gates, the ECO judged on extraction,
   the attempts at the pin band's drift, the release runs of 1.0 and 1.1
 - ``09_clock_power.rst``: the clock tree trials for release 1.2, runs 14 to 19
-- ``10_release_1_2.rst``: runs 20 to 24, the ECO's fanout count, the extracted slews and
+- ``10_release_1_2.rst``: runs 20 to 26, the ECO's fanout count, the extracted slews and
   their detours round the west column, the wire limit, the region over the pin bands, the
-  bay mouths
+  bay mouths, the pockets split at their mouths and the ECO's route repeaters
