@@ -196,7 +196,7 @@ line changed, and each model's session reads the SPEF of its corner. The typical
 constraints and their read-back use the extracted SPEF. If the extracted SPEF gives
 capacitance in any unit but ``1 PF``, the copy stops the build.
 
-We built the views from the routed database of run 13 twice, once with one SPEF for all
+The views were built from the routed database of run 13 twice, once with one SPEF for all
 corners and once with the scaled copies. The copies came out identical to sign-off's files
 of run 13 apart from the date, and the typical model did not change. The table gives how far
 the arcs of the slow and fast models moved, in ps. Worst is the change of largest magnitude
@@ -296,9 +296,9 @@ value in the model.
 The clock insertion grows more than most paths from an input pin, so the typical setup
 constraint falls at slow and rises at fast. Clock-to-output is up to 46 ps earlier in the
 fast model, which the chip's hold checks at the block's outputs now include. Sign-off was not
-run on these models. ``views/`` still holds the slow and fast models of run 13 from one SPEF,
-which differ from the ones ``make views`` now builds until ``make views-commit`` is run on
-the next layout.
+run on these models. Since release 1.2, ``views/`` holds the models of run 26, whose slow
+and fast models come from the scaled copies; the table above was measured on run 13 and
+was not repeated on run 26.
 
 Constraints
 ~~~~~~~~~~~
@@ -349,7 +349,8 @@ Clock and reset
 ``clk`` is the only clock, 103 MHz (9.71 ns) in functional operation. In test mode the chip
 muxes its 25 MHz (40 ns) scan clock onto the same pin. Sign-off times both with 0.3 ns of
 setup and 0.05 ns of hold uncertainty. The tree starts at the pin, and its insertion delay
-is in the timing models (a mean of 2.75 ns at the slow corner, run 13).
+is in the timing models (a mean of 2.90 ns at the slow corner on sign-off's parasitics,
+run 26).
 
 ``rst_n`` is asynchronous, active low, and enters a two-flop synchronizer. It must be held low
 for at least eight cycles of ``clk``. Four cover the synchronizer, the units' reset copies and
@@ -449,15 +450,16 @@ IR drop
 -------
 
 With the chip's feed points at both ends of every TopMetal1 strap, the block's static drop on
-the sustained workload is 0.37% (4.48 mV) per rail (run 13). The chip's own grid adds to it.
+the sustained workload is 0.21% (2.56 mV) per rail (run 26). The chip's own grid adds to it.
 
 Known weaknesses
 ----------------
 
-- The clock tree is deep (insertion of 2.49 to 3.38 ns at the slow corner, run 13), and
-  the clock takes more than half of the block's power.
+- The clock tree is deep (insertion of 2.26 to 3.34 ns at the slow corner on the flow's own
+  extraction, run 26), and the clock takes 8.1 of the block's 22.4 mW on the sustained
+  workload.
 - The strict reading of the antenna rule in which only a diode joined at or below a layer
   protects a gate is not checked. In run 08 it found 84 markers at 18 SRAM input gates. Each
   of those inputs has been driven through a nearby leaf buffer with a diode since run 10.
-- Hold closes with 31 ps at sign-off (setup with 138 ps, run 13), so a chip-level
+- Hold closes with 30 ps at sign-off (setup with 69 ps, run 26), so a chip-level
   extraction that differs from the block's own can use up the margin at the block's ports.

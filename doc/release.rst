@@ -1,9 +1,63 @@
 Releases
 ========
 
-Release 1.2, which rebuilds the clock tree for power and holds data slews to the design
-limit, is in progress and not released. The README gives its state and its goals, and
-``runs/10_release_1_2.rst`` its runs. Release 1.1 below is the signed-off release.
+Release 1.2
+-----------
+
+Release 1.2 of Etamine-SLD is the commit tagged ``v1.2``. It holds the frozen RTL of
+``7911563`` and the outline of release 1.1, the flow of ``80ae66e``, and the hand-off views
+of run 26 under ``views/``. It is signed off: the sign-off command passes and so do the
+project's own checks of the final layout. The changes from 1.1 are in the flow:
+
+- the clock tree of ``doc/specification.rst`` (clock tree section), built by
+  ``flow/clock_tree.tcl`` in place of the tree builder, with review rows R28 to R35 in
+  ``doc/design_review.rst``;
+- feed buffers at the SRAM leaf groups, and the split of every data net across the west
+  column's pockets at their mouths (``flow/pockets.tcl``), at placement and in the ECO;
+- in the ECO, the fanout count without antenna diodes, and a repeater halfway along the
+  route of each net that the extracted wires show over the slew limit
+  (``flow/route_repeaters.tcl``);
+- the design limit of 0.97 ns on data slews in the sign-off SDC of each mode, and the
+  power goals (clock at most 10 mW, total at most 26 mW) in ``signoff/etamine_sld.toml``.
+
+Release run
+~~~~~~~~~~~
+
+Run 26 built every stage from an empty ``build/`` on 8 threads (6 for the clock tree): the
+stages through detailed routing from a clean checkout of ``748d1eb``, and the ECO, final
+stage, views and sign-off after its checkout moved to ``80ae66e``, whose changes touch the
+ECO's inputs only (the stamps reran no earlier stage). The sign-off command of that
+``make signoff`` failed only where the checkout still held release 1.1's files: the views
+(``rebuilt``), ``runs/signoff.csv`` (``record``), and the ``signoff/pending`` row for the
+slews, which sign-off rejected because nothing failed under it (``electrical``). The scan,
+reset and floorplan checks of the final layout passed. With ``views/`` from
+``make views-commit``, ``runs/signoff.csv`` from ``signoff run --record`` and
+``signoff/pending`` emptied, the sign-off of the same build printed ``SIGNOFF PASS
+etamine_sld: 29 passed; not applicable: lock, frozen, levels, faults, record``, and
+``signoff run --only lock`` passed in the working checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``signoff run``, the only level
+     - ``SIGNOFF PASS``, 29 passed (run 26's build, with ``--record``)
+   * - Views rebuilt equal to ``views/``
+     - pass
+   * - Scan shift through the 8 chains of the final layout
+     - pass, 8 chains of 702 and 703 flops, 723 shift cycles
+   * - Four-state reset check of the final netlist
+     - pass
+   * - Floorplan and SRAM pin band check of the final layout
+     - pass, every SRAM input driven from within 60 um (worst 53.9 um), every output
+       registered within 60 um (worst 54.4 um)
+   * - ``signoff/pending``
+     - empty
+
+The figures of release 1.2 against those of release 1.1 are in the README. The layout
+picture is ``runs/layout.png``; release 1.1's is ``runs/layout_1_1.png``.
 
 Release 1.1
 -----------
@@ -16,7 +70,7 @@ of its own returns the SRAM pin cells that legalization had moved away from thei
 the rounds after it repair and judge what that moved. The RTL, constraints, floorplan and
 every stage up to detailed routing are those of 1.0.
 
-We ran ``make signoff`` from a clean checkout of ``71d8f02`` on 8 threads. Its ``build/``
+``make signoff`` ran from a clean checkout of ``71d8f02`` on 8 threads. Its ``build/``
 held run 13's stages, whose input hashes matched, so the flow stages were not run again.
 The views were rebuilt, the sign-off command ran in full, and the project's own checks ran on
 the final layout.
@@ -88,7 +142,7 @@ it up to ``17b4ec0`` change documents only.
 What was signed off
 ~~~~~~~~~~~~~~~~~~~
 
-We ran ``make signoff`` from a clean checkout of ``516fd1c`` on 8 threads (6 for the clock
+``make signoff`` ran from a clean checkout of ``516fd1c`` on 8 threads (6 for the clock
 tree). Its ``build/`` held run 12's stages, whose input hashes matched, so the flow stages were
 not run again. The views were rebuilt, the sign-off command ran in full, and the project's own
 checks ran on the final layout.

@@ -511,7 +511,8 @@ routing came out as run 25's: ECO round 1 judged the same database (setup -0.878
      - 0
      - clean
 
-Nets skipped by the repeaters are those under 200 um between driver and loads' centre. The
+Nets skipped by the repeaters are those under 200 um between driver and loads' centre or
+ones that the pocket split leaves alone; the log gives only their count. The
 misses left after round 2 were all of one kind: the ECO's hold repair puts a delay cell
 (``sg13g2_dlygate4sd3_1``) at the port end of a south-edge input's net, 800 to 940 um from
 the input buffer that it drives (1.1 to 1.4 ns), and the next round's repeater, which

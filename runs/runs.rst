@@ -221,6 +221,15 @@ settings ended in commit ``6ab1f7d``.
      - 0
      - not run
      - 2.175
+   * - 26
+     - ``748d1eb`` to routing, ``80ae66e`` from the ECO
+     - ECO repeaters on extracted slew misses; six ECO rounds, sign-off of the final layout
+     - +0.069
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 2.185
 
 Records:
 
@@ -233,6 +242,8 @@ Records:
 - ``07_closure.rst``: the SRAM pin band, the scan output gates, the ECO judged on extraction,
   the attempts at the pin band's drift, the release runs of 1.0 and 1.1
 - ``09_clock_power.rst``: the clock tree trials for release 1.2, runs 14 to 19
+- ``layout.png``: run 26's final layout (release 1.2), and ``layout_1_1.png`` run 13's, both
+  drawn by ``flow/picture.py``
 - ``10_release_1_2.rst``: runs 20 to 26, the ECO's fanout count, the extracted slews and
   their detours round the west column, the wire limit, the region over the pin bands, the
   bay mouths, the pockets split at their mouths and the ECO's route repeaters

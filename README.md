@@ -7,46 +7,51 @@ disparities in 16 correlation lanes, and returns one 16-bit depth word per pixel
 AXI4-Stream output, one pixel every four cycles at 103 MHz. It is built as a flat hard macro
 in IHP SG13G2 with six SRAM macros.
 
-![Routed layout, run 13](runs/layout.png)
+![Routed layout of release 1.2, run 26](runs/layout.png)
 
-Release 1.1 is commit `71d8f02` (`doc/release.rst`), and the design is **signed off**. A
-`make signoff` from a clean checkout of it gives `SIGNOFF PASS` on run 13 (30 checks passed):
-setup, hold, slew, load, antennas, DRC, LVS and IR drop are met in every mode and corner, the
-hand-off views rebuild equal to `views/`, and the figures hold to `runs/signoff.csv`. The
-project's own checks of the final layout pass as well: the scan shift through every chain,
-the four-state reset check of the final netlist, and the floorplan and SRAM pin band check,
-which release 1.0 (commit `516fd1c`, run 12) failed with 40 pin cells over 60 um.
-`signoff/pending` is empty.
+Release 1.2 is the commit tagged `v1.2` (`doc/release.rst`), and the design is **signed off**.
+It keeps the frozen RTL and the outline of release 1.1 and changes the flow: a clock tree of
+the project's own (`doc/specification.rst`, clock tree), feed buffers at the SRAM leaf
+groups, the split of nets across the west column's pockets at their mouths, and the ECO's
+repeaters on the extracted routes. It holds data slews to the design limit of 0.97 ns,
+written into the sign-off SDC of each mode, and meets the power goals of
+`signoff/etamine_sld.toml`. `signoff/pending` is empty. Release 1.1 is commit `71d8f02` and
+stays buildable from it; its figures are below.
 
 The RTL is frozen at commit `7911563`, with a die of 2,356.80 x 1,583.82 um (3.7327 mm2)
 from the 52% starting utilization (`doc/specification.rst`, RTL freeze).
 
-## Release 1.2, in progress
+## Release 1.2 against release 1.1
 
-Release 1.2 recovers clock power with a clock tree of the project's own
-(`doc/specification.rst`, clock tree) and holds data slews to a design limit of 0.97 ns,
-written into the sign-off SDC of each mode. The RTL and the outline are those of 1.1. It is
-**not signed off**: the present flow is run 21's up to routing, with the ECO's fanout count
-of `b1648d3`; no run of it has reached a final layout yet, and
-`signoff/pending` lists what the last runs leave open. The goals of the release are in
-`signoff/etamine_sld.toml`.
+Figures are sign-off's on the final layout (slow corner for setup and slews, fast for
+hold, typical for power on the sustained workload) unless the row names the flow's own
+report. Release 1.2 is run 26 (`runs/10_release_1_2.rst`), release 1.1 run 13.
 
-| Figure | Goal | Release 1.1 (run 13) | Release 1.2 flow, best so far | Run |
-|---|---|---|---|---|
-| Clock power, sustained workload, typical (`clock_power_mw`) | at most 10.0 mW | 19.5 mW | 7.59 mW, sign-off on a final layout | run 19 |
-| Power (`power_mw`) | at most 26.0 mW | 33.9 mW | 21.95 mW, sign-off on a final layout | run 19 |
-| Register skew at the tree stage, slow | | 0.62 ns | 0.526 ns | `daf82dd`, run 21 |
-| Insertion at the tree stage, slow, registers | | 2.77 to 3.39 ns | 2.64 to 3.17 ns | `daf82dd`, run 21 |
-| Hold delay cells at the tree stage | | 961 | 465 | `daf82dd`, run 21 |
-| Clock buffers at the tree stage | | 2,082 `sg13g2_buf_16`, 27 `sg13g2_buf_8`, 453 dummy loads | 2,848 `sg13g2_buf_2`, 344 `sg13g2_buf_4`, 151 `sg13g2_buf_8`, 71 `sg13g2_buf_16` | `daf82dd`, run 21 |
-| Data slew, slow, extracted | at most 0.97 ns | 2.107 ns on the final layout | 159 pins over after four ECO rounds, worst 1.73 ns | `daf82dd` and `b1648d3`, run 21 |
-| Sign-off | `SIGNOFF PASS` | pass | run 19 failed `clocks`, `electrical` and the floorplan check | run 19 |
+| Figure | Goal | Release 1.1 (run 13) | Release 1.2 (run 26) |
+|---|---|---|---|
+| Clock power (`clock_power_mw`) | at most 10.0 mW | 19.5 mW | 8.10 mW |
+| Power (`power_mw`) | at most 26.0 mW | 33.9 mW | 22.45 mW |
+| Insertion at slow, registers, tree stage (`4_cts_clock.rpt`) | | 2.77 to 3.39 ns | 2.64 to 3.17 ns |
+| Insertion at slow, registers, final layout (`6_final_clock.rpt`) | | 2.49 to 3.38 ns | 2.26 to 3.34 ns |
+| Register skew at slow, tree stage | | 0.62 ns | 0.526 ns |
+| Register skew at slow, final layout (`6_final_clock.rpt`) | | 0.89 ns | 1.077 ns |
+| Port-register skew at slow (sign-off's `clocks`) | at most 0.5 ns | 0.384 ns | 0.468 ns |
+| Clock-pin slew at typical | at most 150 ps | 77.9 ps | 88.7 ps |
+| Hold delay cells, tree stage | | 961 | 463 |
+| Hold delay cells, final layout (off the clock network) | | not counted | 1,085 |
+| Clock buffers by size, tree stage | | 2,082 `sg13g2_buf_16`, 27 `sg13g2_buf_8`, 453 dummy loads | 2,848 `sg13g2_buf_2`, 344 `sg13g2_buf_4`, 151 `sg13g2_buf_8`, 71 `sg13g2_buf_16`, no dummy load |
+| Clock buffers by size, final layout (`scripts/clock_cells.tcl`) | | | 2,848 `sg13g2_buf_2`, 344 `sg13g2_buf_4`, 151 `sg13g2_buf_8`, 73 `sg13g2_buf_16`; 108 clock gates; 258.6 mm of clock nets |
+| Worst data slew at slow | at most 0.97 ns | 2.107 ns (`sram_leaf_1372/A`, against the kit's 2.507) | 0.881 ns (`pocket_feeds_40113624/A`) |
+| Placed cells (`placed_cells`) | | 61,330 | 62,955 |
+| Cell area | | 995,213 um2 | 943,118 um2 |
+| Setup, every mode | 0 ns | +0.138 ns | +0.069 ns |
+| Hold, every mode and corner | 0 ns | +0.031 ns | +0.030 ns |
+| Static IR drop per rail | 3% | 0.37% | 0.21% |
+| Sign-off | `SIGNOFF PASS` | pass | pass |
 
-Run 19's flow did not survive as commits; its changes are in `769bbfb`, and its figures are
-recorded in `runs/09_clock_power.rst`. Runs 20 to 23 are in `runs/10_release_1_2.rst`.
-Until 1.2 is signed off, `views/` and `runs/signoff.csv` stay those of release 1.1, and a
-`make signoff` of the present flow fails at least the `rebuilt` and `record` checks, which
-compare with them.
+The release run and its wall time are in `doc/release.rst`. The ECO of run 26 ran six
+rounds and the last found the database clean: slew pins over 0.97 ns fell from 109 to 0,
+and every SRAM pin cell ended within 60 um of its pin (`check-floorplan`).
 
 ## Targets and results of release 1.1
 
@@ -95,42 +100,39 @@ Known weaknesses:
 - The SRAM pin bands are kept by a repair at the end, not at their cause. Placement fills the
   bands with other cells, and the legalizations of the clock tree, global routing and the
   ECO move leaf buffers and read-data registers along them, up to 110 um from their pins.
-  An ECO round of its own returns them (60 in run 13). An exclusive region over the bands'
-  leaf rows from global placement on kept every pin cell in its band through global
-  routing and three ECO rounds in run 22, without the `GRT-0232` of the three trials of
-  release 1.0 (`runs/07_closure.rst`), but its setup fell to -2.011 ns by the third ECO
+  An ECO round of its own returns them (60 in run 13, 9 in run 26). An exclusive region over
+  the bands' leaf rows from global placement on kept every pin cell in its band through
+  global routing and three ECO rounds in run 22, without the `GRT-0232` of the three trials
+  of release 1.0 (`runs/07_closure.rst`), but its setup fell to -2.011 ns by the third ECO
   round, so the return round stays (`runs/10_release_1_2.rst`).
-- Setup closes with 138 ps and hold with 31 ps at sign-off in release 1.1. The ECO stops at
-  its first round that is clean on extraction against goals of 20 ps.
-- Data slews are over the design limit of 0.97 ns on extraction in the release 1.2 flow:
-  run 21, whose flow `783f888` carries, left 159 pins over it after four ECO rounds
-  (1.73 ns at worst). The misses are detours: the west column's macros block Metal1 to
-  Metal4, and Metal5, the only layer over them, runs east and west, so a net from one side
-  of a column macro to the other goes round the column's east end. The feed chains to the
-  SRAM bands run north and south through the column, and 493 nets of run 23 route more
-  than two and a half times their half perimeter, 355 of them with a macro inside their pin
-  box. A 400 um wire limit at placement halved the misses (run 23) but broke the placed
-  pin band check, and buffers at the bays' mouths overflowed the narrow bay's mouth at
-  global route (run 24), so neither is in the flow (`runs/10_release_1_2.rst`). Release
-  1.1 has slews up to 2.107 ns at `sram_leaf_1372/A` against the kit's 2.507 ns (run 13).
-- Scan chains are stitched by placement without regard to the macros. In run 23 the hop
-  from `u_input.skid_tail[21]` (west edge, y = 919 um) to
-  `u_reference.g_read_data[0].read_data[2]` (y = 1,217 um) crosses the difference memory:
-  340 um of half perimeter and 2.59 ns on extraction.
+- Setup closes with 69 ps and hold with 30 ps at sign-off in release 1.2 (138 and 31 ps in
+  1.1). The ECO stops at its first round that is clean on extraction against goals of 20 ps.
+- The port registers' clock arrivals lie within 0.468 ns of the mean at the slow corner in
+  release 1.2, against sign-off's 0.5 ns (0.384 ns in 1.1).
+- On the flow's own extraction of the final layout the registers' clock arrivals spread over
+  1.077 ns at the slow corner in release 1.2 (0.526 ns at the tree stage; 0.89 ns on 1.1's
+  final layout). Hold repair at global route and in the ECO, which added 622 delay cells
+  after the tree stage, absorbs it; hold closes at sign-off.
+- The data slews are held by two mechanisms that act after repair: mouth buffers split
+  every net across the west column's pockets (508 in run 25), and the ECO puts repeaters on
+  nets that its extraction shows over 0.97 ns (37 in run 26), since repair plans on its own
+  wire model. Nets that the global router takes round the crowded corridor east of the
+  column are longer than their estimates; the worst slew on the final layout, 0.881 ns, is
+  the input of a mouth buffer there.
+- The ECO's hold repair puts delay cells at the port end of south-edge inputs whose input
+  buffers stand up to 940 um away; the ECO's repeaters then take those wires off them
+  (run 26, rounds 2 to 5).
 - The strict reading of the antenna rule, in which only a diode joined at or below a layer
   protects a gate, found 84 markers at 18 SRAM input gates in run 08 (worst ratio 225.5
   against 200) with an edited copy of the kit's deck. That copy is no longer part of the
   project, and no check covers that reading now. Every SRAM input is driven through a leaf
   buffer a few microns away with a diode beside it since run 10, which should leave little
   metal on those nets, but this was not measured.
-- The tree's upper levels reach 4,000 um with one `sg13g2_buf_16` a stage, and six of their
-  inputs are over the flow's 0.75 ns at the tree stage (0.91 ns at worst, run 21), within
+- The tree's upper levels reach 4,000 um with one `sg13g2_buf_16` a stage, and nine of their
+  inputs are over the flow's 0.75 ns at the tree stage (0.91 ns at worst, run 26), within
   the 0.97 ns limit (review row R33). Global routing puts antenna diodes on these long
   nets, up to five beside the eight buffers of a net; sign-off counts fanout without them,
   and the ECO does so since run 21.
-- Release 1.1's clock tree has insertion delays of 2.49 to 3.38 ns and 0.89 ns of register
-  skew on the final layout, and the clock takes 19.5 of 33.9 mW (run 13). Release 1.2's
-  tree addresses it and is not signed off yet.
 - The RTL assertions can fire from a random start before reset in RTL simulation.
 
 ## Sign-off
