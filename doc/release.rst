@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of Etamine-SLD is the commit tagged ``v1.2``. It holds the frozen RTL of
+Release 1.2 of Etamine-SLD is commit ``5222ead`` (local tag ``v1.2``). It holds the frozen RTL of
 ``7911563`` and the outline of release 1.1, the flow of ``80ae66e``, and the hand-off views
 of run 26 under ``views/``. It is signed off: the sign-off command passes and so do the
 project's own checks of the final layout. The changes from 1.1 are in the flow:
@@ -36,6 +36,14 @@ reset and floorplan checks of the final layout passed. With ``views/`` from
 etamine_sld: 29 passed; not applicable: lock, frozen, levels, faults, record``, and
 ``signoff run --only lock`` passed in the working checkout.
 
+``make signoff`` then ran from a clean checkout of ``5222ead``, which holds those views,
+figures and the empty list, on 8 threads, with ``build/`` holding run 26's stages. Their
+input hashes matched, so no flow stage ran again; the views were rebuilt, the sign-off
+command ran in full, and the project's own checks ran on the final layout. It took 25.9
+minutes and printed ``SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock, frozen,
+levels, faults``; make returned success. The ``lock`` check compares the locked limits only
+where their source sits beside the checkout, and passed in the working checkout.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -43,7 +51,7 @@ etamine_sld: 29 passed; not applicable: lock, frozen, levels, faults, record``, 
    * - Check
      - Result
    * - ``signoff run``, the only level
-     - ``SIGNOFF PASS``, 29 passed (run 26's build, with ``--record``)
+     - ``SIGNOFF PASS``, 30 passed
    * - Views rebuilt equal to ``views/``
      - pass
    * - Scan shift through the 8 chains of the final layout
@@ -55,6 +63,10 @@ etamine_sld: 29 passed; not applicable: lock, frozen, levels, faults, record``, 
        registered within 60 um (worst 54.4 um)
    * - ``signoff/pending``
      - empty
+   * - Wall time of ``make signoff``
+     - 25.9 minutes on 8 threads, on run 26's stages; run 26 itself took 43 minutes to
+       detailed routing and 94 from the ECO to the end of sign-off, on a machine shared
+       with other runs
 
 The figures of release 1.2 against those of release 1.1 are in the README. The layout
 picture is ``runs/layout.png``; release 1.1's is ``runs/layout_1_1.png``.

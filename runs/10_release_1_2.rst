@@ -519,3 +519,36 @@ the input buffer that it drives (1.1 to 1.4 ns), and the next round's repeater, 
 stands beside the delay cell since the halfway point falls on REF 3, takes the wire off
 it. Round 6 found the database clean, so the final layout is one judged on its own
 extracted wires.
+
+Sign-off of run 26
+~~~~~~~~~~~~~~~~~~
+
+The final stage took 5 minutes; the ``make signoff`` after the checkout moved took 94
+minutes, the ECO's six rounds most of it. Sign-off's figures of the final layout:
+
+- setup +0.069 ns (func, slow), hold +0.030 ns (shift and func, fast); every mode and
+  corner met;
+- worst data slew 0.881 ns at ``pocket_feeds_40113624/A`` (slow), 0 pins over 0.97 ns;
+  worst SRAM output load 15.1 fF; fanout at most 5 without antenna diodes;
+- clock-pin slew 88.7 ps at typical; port-register skew 0.468 ns at slow (limit 0.5);
+- power on the sustained workload at typical 22.45 mW, of it 8.10 mW in the clock network;
+- static IR drop 0.21% (2.56 mV) per rail; DRC, LVS, antennas and routing clean;
+- 62,955 placed cells, 943,118 um2 of cells at 59.9% utilization.
+
+The flow's own extraction (``6_final_clock.rpt``) gives register insertion of 2.262 to
+3.339 ns at slow and 1.077 ns of register skew on the final layout (0.526 ns at the tree
+stage); the clock network holds 2,848 ``sg13g2_buf_2``, 344 ``sg13g2_buf_4``, 151
+``sg13g2_buf_8`` and 73 ``sg13g2_buf_16`` (``scripts/clock_cells.tcl``), and 1,085 delay
+cells stand off it. The floorplan check drove every SRAM input from within 60 um (worst
+53.9 um) and registered every output within 60 um (worst 54.4 um); the scan shift and the
+four-state reset check passed.
+
+The sign-off command failed ``electrical`` only on the ``signoff/pending`` row for the
+slews, since nothing failed under it, and left ``rebuilt`` and ``record`` open against
+release 1.1's views and figures. ``excepted_endpoints`` is 6 where run 13 had 4. The
+flow's final clock report lists an antenna diode (``ANTENNA_350/A``) among the endpoints of
+the ``set_max_delay`` from ``rst_n``, which may account for it; the two further endpoints
+were not identified.
+The views of ``make views-commit`` and ``signoff run --record`` then gave ``SIGNOFF PASS``
+(29 passed) on the same build. A ``make signoff`` from a clean checkout of ``80ae66e`` with
+an empty ``build/`` (run 27) judged the same database in its first ECO round.

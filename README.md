@@ -9,7 +9,7 @@ in IHP SG13G2 with six SRAM macros.
 
 ![Routed layout of release 1.2, run 26](runs/layout.png)
 
-Release 1.2 is the commit tagged `v1.2` (`doc/release.rst`), and the design is **signed off**.
+Release 1.2 is commit `5222ead` (`doc/release.rst`), and the design is **signed off**.
 It keeps the frozen RTL and the outline of release 1.1 and changes the flow: a clock tree of
 the project's own (`doc/specification.rst`, clock tree), feed buffers at the SRAM leaf
 groups, the split of nets across the west column's pockets at their mouths, and the ECO's
@@ -49,7 +49,11 @@ report. Release 1.2 is run 26 (`runs/10_release_1_2.rst`), release 1.1 run 13.
 | Static IR drop per rail | 3% | 0.37% | 0.21% |
 | Sign-off | `SIGNOFF PASS` | pass | pass |
 
-The release run and its wall time are in `doc/release.rst`. The ECO of run 26 ran six
+A `make signoff` from a clean checkout of `5222ead`, with `build/` holding run 26's stages
+(built from an empty `build/`, reused by their input hashes), took 25.9 minutes on 8
+threads and printed `SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock, frozen,
+levels, faults`; the scan shift, four-state reset and floorplan checks of the final layout
+passed, and make returned success. `doc/release.rst` gives the run in full. The ECO of run 26 ran six
 rounds and the last found the database clean: slew pins over 0.97 ns fell from 109 to 0,
 and every SRAM pin cell ended within 60 um of its pin (`check-floorplan`).
 
@@ -144,7 +148,14 @@ final layout: the scan shift through every chain, the four-state reset check of 
 netlist, the floorplan and SRAM pin checks and the clock report. It fails when any of them
 fails. The design is flat, so flat timing across a hierarchy does not apply.
 
-From RTL to the GDS the flow takes about three hours on 8 threads (6 for the clock tree):
+Release 1.2's flow (run 26, 8 threads, 6 for the clock tree, beside other runs) took 2
+hours 17 minutes from RTL to the end of sign-off: synthesis and floorplan 1 minute,
+placement 15, clock tree 1, global route 9, detailed route 17, the ECO 65 in six rounds
+(21, 11, 10, 11 for the return of the pin cells, 11 and 1), the final stage with the GDS 5,
+then the views, the sign-off command (about 20 minutes, DRC and the RTL equivalence the
+longest parts) and the own checks. Release 1.1's flow, below, took longer in its ECO.
+
+From RTL to the GDS the flow of release 1.1 takes about three hours on 8 threads (6 for the clock tree):
 synthesis, floorplan and placement 14 minutes, clock tree 2, global route 11 and detailed
 route 17 (run 10), then the ECO 130 minutes in six rounds (54, 18, 12, 33 for the return of
 the pin cells, 11 and 1) and the final stage with the GDS 5 (run 13). The views take about 3
