@@ -44,6 +44,12 @@ minutes and printed ``SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock,
 levels, faults``; make returned success. The ``lock`` check compares the locked limits only
 where their source sits beside the checkout, and passed in the working checkout.
 
+Run 27, ``make signoff`` from a clean checkout of ``80ae66e`` with an empty ``build/`` and no
+change to the checkout while it ran, took 140 minutes on 8 threads and rebuilt a final
+database with the SHA-1 of run 26's; its sign-off differed from release 1.2's only in the
+items that compare release 1.1's views, figures and open items. No ``make signoff`` of
+``5222ead`` itself from an empty ``build/`` has run.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60

@@ -1,7 +1,7 @@
 Release 1.2 runs
 ================
 
-Runs 20 to 26 build the clock tree of ``doc/specification.rst`` with the feeds at the SRAM
+Runs 20 to 27 build the clock tree of ``doc/specification.rst`` with the feeds at the SRAM
 leaf groups, on the frozen RTL and the fixed outline. Figures at the tree stage are the
 flow's own (``4_cts_clock.rpt``, slow corner on placement parasitics); figures at global
 route are the flow's on route estimates; figures of a final layout are sign-off's.
@@ -550,5 +550,19 @@ flow's final clock report lists an antenna diode (``ANTENNA_350/A``) among the e
 the ``set_max_delay`` from ``rst_n``, which may account for it; the two further endpoints
 were not identified.
 The views of ``make views-commit`` and ``signoff run --record`` then gave ``SIGNOFF PASS``
-(29 passed) on the same build. A ``make signoff`` from a clean checkout of ``80ae66e`` with
-an empty ``build/`` (run 27) judged the same database in its first ECO round.
+(29 passed) on the same build. 
+
+Run 27: ``make signoff`` of ``80ae66e`` from an empty ``build/``
+----------------------------------------------------------------
+
+Run 27 is ``make signoff`` from a clean checkout of ``80ae66e`` with an empty ``build/``, on
+8 threads (6 for the clock tree), without any change to the checkout while it ran. It took
+140 minutes on a machine shared with other runs. Every ECO round judged what run 26's did
+(setup -0.878, -1.945, -0.115, +0.105, +0.094, +0.069 ns; slew pins 109, 32, 7, 2, 2, 0),
+round 6 was clean, and its ``6_final.odb`` has the SHA-1 of run 26's
+(``3b165ffd4d5f64b044fe599b6bdf1fbd64cbc2f8``). The GDS files differ byte for byte and were
+not compared further. The sign-off command gave the verdict of run 26 before the views
+were committed (``SIGNOFF FAIL``: 27 passed; ``electrical`` failed on the stale
+``signoff/pending`` row; ``rebuilt`` and ``record`` open against release 1.1's files), and
+the scan shift, four-state reset and floorplan checks passed. The flow of release 1.2 is
+thus rebuilt from nothing to the same final database, on which ``5222ead`` signs off.

@@ -230,6 +230,15 @@ settings ended in commit ``6ab1f7d``.
      - 0
      - 0
      - 2.185
+   * - 27
+     - ``80ae66e``
+     - ``make signoff`` from an empty build; final database equal to run 26's
+     - +0.069
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 2.185
 
 Records:
 
@@ -244,6 +253,6 @@ Records:
 - ``09_clock_power.rst``: the clock tree trials for release 1.2, runs 14 to 19
 - ``layout.png``: run 26's final layout (release 1.2), and ``layout_1_1.png`` run 13's, both
   drawn by ``flow/picture.py``
-- ``10_release_1_2.rst``: runs 20 to 26, the ECO's fanout count, the extracted slews and
+- ``10_release_1_2.rst``: runs 20 to 27, the ECO's fanout count, the extracted slews and
   their detours round the west column, the wire limit, the region over the pin bands, the
   bay mouths, the pockets split at their mouths and the ECO's route repeaters

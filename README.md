@@ -53,7 +53,12 @@ A `make signoff` from a clean checkout of `5222ead`, with `build/` holding run 2
 (built from an empty `build/`, reused by their input hashes), took 25.9 minutes on 8
 threads and printed `SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock, frozen,
 levels, faults`; the scan shift, four-state reset and floorplan checks of the final layout
-passed, and make returned success. `doc/release.rst` gives the run in full. The ECO of run 26 ran six
+passed, and make returned success. `doc/release.rst` gives the run in full. A `make signoff`
+from a clean checkout of `80ae66e` (the same flow, with release 1.1's views) and an empty
+`build/` (run 27) took 140 minutes and rebuilt a `6_final.odb` with the SHA-1 of run 26's.
+No `make signoff` of `5222ead` itself from an empty `build/` has run yet.
+
+The ECO of run 26 ran six
 rounds and the last found the database clean: slew pins over 0.97 ns fell from 109 to 0,
 and every SRAM pin cell ended within 60 um of its pin (`check-floorplan`).
 
