@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # twice the planned 31,000 cells
+cells = 31000                      # planned cells; sign-off allows 1.5 times this
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
