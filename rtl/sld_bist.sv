@@ -61,8 +61,14 @@ module sld_bist (
     .gated_clk   (control_clock)
   );
 
+  // While BIST is active the reset leaves the request, select and read-data path alone, so
+  // that requests keep reaching the macros and bist_dout holds through a pulse on rst_n.
+  logic functional_reset;
+
+  assign functional_reset = reset_copy & ~stage_second;
+
   always_ff @(posedge control_clock) begin
-    if (reset_copy) begin
+    if (functional_reset) begin
       memory_enable <= 1'b0;
       read_sampled <= 1'b0;
       read_returned <= 1'b0;
@@ -94,7 +100,7 @@ module sld_bist (
 
   sld_clock_gate u_request_gate (
     .clk         (clk),
-    .enable      ((bist_en & bist_men) | reset_copy),
+    .enable      ((bist_en & bist_men) | functional_reset),
     .test_enable (scan_en),
     .gated_clk   (request_clock)
   );
@@ -135,7 +141,7 @@ module sld_bist (
 
   sld_clock_gate u_dout_gate (
     .clk         (clk),
-    .enable      (read_returned | reset_copy),
+    .enable      (read_returned | functional_reset),
     .test_enable (scan_en),
     .gated_clk   (dout_clock)
   );
