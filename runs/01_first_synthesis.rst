@@ -39,5 +39,5 @@ The plan estimated 31,000 cells at 16 lanes and allows 8 or 16. At 16 lanes the 
 synthesizes to 42,340 cells. At 8 lanes the lanes shrink by about 10,400 cells and the select
 logic by a little more, which gives roughly 31,000, but a pixel then takes eight cycles. The
 throughput target of at most 4.0 cycles per pixel (``bench_cycles_per_pixel``) can only be met
-with 16 lanes, so we keep ``LANES = 16``. The locked size limit of 62,000 cells, and 93,000 for
-the synthesized netlist, leaves room for the count.
+with 16 lanes, so we keep ``LANES = 16``. Sign-off's size bar, 1.5 times the planned 31,000
+cells, is 46,500 logic cells without buffers and ties, which leaves room for the count.

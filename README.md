@@ -79,8 +79,8 @@ run 13's final GDS (DRC as at a release, without the kit's extra rules, which ra
 | Bench runs on the RTL, and on the synthesized and final netlists | all pass | 13 of 13, gate-level 20 of 20 | `71d8f02`, run 13 |
 | Line and branch coverage | 90% | 99.85%, 99.63% | `71d8f02`, run 13, and CI |
 | Mutants caught, all and control logic | 85%, 70% | 96.7%, 95.0% | `71d8f02`, run 13 |
-| Synthesized cells, ABC's buffers included (sign-off's `synth_cells`) | at most 93,000, 1.5 times the locked `cells` of 62,000 | 80,206 | `71d8f02`, run 13 |
-| Synthesized logic cells, without buffers (`logic_cells`) | about 31,000 planned | 41,308 | `71d8f02`, run 13 |
+| Synthesized logic cells, buffers and ties aside (sign-off's `logic_cells`, its size check) | at most 46,500, 1.5 times the locked `cells` of 31,000 | 41,308 | `71d8f02`, run 13 |
+| Synthesized cells, ABC's buffers and ties included (`synth_cells`) | no limit | 80,206 | `71d8f02`, run 13 |
 | Placed cells, with scan, tree, repair and diodes (`placed_cells`) | no limit | 61,330, 61.3% utilization | `71d8f02`, run 13 |
 | Die outline, fixed at RTL freeze | 2,356.80 x 1,583.82 um | held | `71d8f02`, run 13 |
 | Setup, every mode, slow corner | 0 ns | +0.138 ns (func) | `71d8f02`, run 13 |
@@ -99,10 +99,11 @@ run 13's final GDS (DRC as at a release, without the kit's extra rules, which ra
 | Clock tree at the slow corner, the flow's own extraction (`6_final_clock.rpt`) | | insertion 2.49 to 3.38 ns, register skew 0.89 ns | `71d8f02`, run 13 |
 
 The plan estimated 31,000 cells. The design needs 41,308 logic cells at 16 lanes, and 16
-lanes are needed for four cycles per pixel. Sign-off's size check counts every synthesized
-cell, ABC's buffers included, against 1.5 times the locked `cells` setting, and does not
-bound the placed cells, which include the buffers that the flow removes after synthesis and
-rebuilds in repair. `runs/01_first_synthesis.rst` gives the count by unit.
+lanes are needed for four cycles per pixel. Sign-off's size check bounds the synthesized
+cells without buffers and ties (`logic_cells`) at 1.5 times the locked `cells` setting of
+31,000, which is 46,500. It bounds neither the synthesized cells with ABC's buffers
+(`synth_cells`) nor the placed cells, which include the buffers that the flow removes after
+synthesis and rebuilds in repair. `runs/01_first_synthesis.rst` gives the count by unit.
 
 Known weaknesses:
 
