@@ -389,9 +389,11 @@ Port budgets
 Port delays count from the mean clock arrival at the block's registers. Every stream and
 BIST port is registered with no logic between the pin and the register, so the budget is
 what the chip may use outside the block. The registers of the stream ports and of
-``bist_dout`` are placed at their pins (within 100 um, checked by ``make check-floorplan``).
-``s_axis_tvalid`` and ``m_axis_tready`` also reach handshake logic. Drivers apply to inputs
-and loads to outputs.
+``bist_dout`` are placed at their pins. ``make check-floorplan`` holds the registers of the
+``s_axis_*`` and ``m_axis_*`` ports, other than ``s_axis_tvalid`` and ``m_axis_tready``, to
+within 100 um. ``s_axis_tvalid`` and ``m_axis_tready`` also reach handshake logic, and
+``bist_en`` and ``bist_men`` also drive clock-gate enables through logic in ``sld_bist``.
+Drivers apply to inputs and loads to outputs.
 
 .. list-table::
    :header-rows: 1

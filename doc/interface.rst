@@ -70,13 +70,13 @@ Ports
      - Macro selected for BIST
    * - ``bist_men``, ``bist_wen``, ``bist_ren``
      - in
-     - BIST memory enable, write enable and read enable
+     - BIST memory enable, write enable and read enable, active high
    * - ``bist_addr[9:0]``
      - in
      - BIST word address
    * - ``bist_din[63:0]``, ``bist_bm[63:0]``
      - in
-     - BIST write data and bit mask
+     - BIST write data and bit mask, 1 writes the bit
    * - ``bist_dout[63:0]``
      - out
      - BIST read data of the selected macro
@@ -167,8 +167,9 @@ Packets of another length are discarded through ``s_axis_tlast`` and reported in
 ``STATUS``. Packets take effect in stream order, so a read returns every earlier write to
 the same register.
 
-Only one read is in progress at a time. A read header waits at the input until the response
-of the previous read has entered the output buffer.
+Only one read is in progress at a time. A read is executed when its header leaves the
+input's two-word buffer, which it does after every earlier word has been used and once the
+previous read's response has entered the output buffer.
 
 Output stream
 -------------
@@ -200,7 +201,9 @@ and two words for every register read.
 ``tuser[0]`` is set on the depth word of pixel (0, 0) of each frame, and ``tlast`` on the
 depth word of column 639 of each row. A read response is never placed inside a row of depth
 words. It follows the depth word that carries ``tlast``, or comes at once when no row of
-depth words is in progress. Responses come in the order of their requests.
+depth words is in progress. With the input otherwise empty, ``m_axis_tvalid`` rises with the
+first response word at the fourth edge after the edge that takes the header. Responses come
+in the order of their requests.
 
 A word stays on the port, unchanged, from the cycle in which ``m_axis_tvalid`` rises until
 the edge at which ``m_axis_tready`` is sampled high.
@@ -285,7 +288,7 @@ Registers
      - ``ID``
      - read
      - ``0x534C44nn``
-     - ``nn`` is the number of correlation lanes
+     - ``nn`` is the number of correlation lanes in binary (0x10 with 16 lanes)
    * - 1
      - ``DOT_THRESHOLD``
      - read, write
@@ -314,7 +317,7 @@ Registers
        the read was executed
 
 Unused bits read as 0. A read of another index returns 0. A write to a read-only or unused
-index has no effect. A read is executed when the input takes its header, in stream order.
+index has no effect. Reads are executed in stream order, as given in Register access.
 Because the back of the pipeline runs several rows behind the input, a ``FRAME_COUNT`` read
 between rows of a frame can return either count for a frame that is finishing at that time.
 It is never less than the frames completed on the output port before the header was taken,
@@ -329,10 +332,10 @@ and never more than those completed before the response.
      - Set when
    * - 0
      - ``SHORT_ROW``
-     - a row packet had fewer than 640 pixel words
+     - a row packet of an open frame had fewer than 640 pixel words
    * - 1
      - ``LONG_ROW``
-     - a row packet had more than 640 pixel words
+     - a row packet of an open frame had more than 640 pixel words
    * - 2
      - ``UNKNOWN_PACKET``
      - a packet of unknown type was discarded
@@ -344,7 +347,8 @@ and never more than those completed before the response.
      - a register write or read packet of the wrong length was discarded
    * - 5
      - ``REF_DISCARD``
-     - reference beats or words were discarded
+     - reference beats or words were discarded, or a reference load arrived while a frame
+       was open
    * - 6
      - ``ROW_NUMBER``
      - a row number field differed from the row's index in its frame
@@ -380,7 +384,7 @@ reset one cycle later. Counting edge 1 as the first rising edge of ``clk`` that 
 - ``m_axis_tvalid`` is low after edge 3 and stays low until the block leaves reset. Words
   waiting in the output buffer are lost.
 - ``rst_n`` must stay low for at least 8 cycles of ``clk``. After it rises,
-  ``s_axis_tready`` rises no earlier than the third edge, and a word can be accepted in the
+  ``s_axis_tready`` rises at the third edge, and a word can be accepted in the
   first cycle in which it is high.
 
 A reset returns every register to its reset value, empties the pipeline and the output
@@ -388,7 +392,8 @@ buffer, and ends any open frame without output for its remaining rows. The SRAM 
 kept.
 
 After reset the input discards words up to and including the first word with
-``s_axis_tlast``, because the reset may have cut a packet. A source that also starts from
+``s_axis_tlast``, without setting a ``STATUS`` flag, because the reset may have cut a
+packet. A source that also starts from
 reset sends a one-word packet first (any header, with ``s_axis_tlast``). After that the input
 discards rows until one with the first-row flag.
 
@@ -397,22 +402,31 @@ BIST
 
 With ``bist_en`` high, the six macros are reached through their own BIST ports.
 ``bist_sel`` chooses the macro: 0 to 3 the reference memories 0 to 3, 4 the difference
-memory, 5 the dot-map memory. ``bist_addr[7:0]`` addresses the 256-word memories.
+memory, 5 the dot-map memory. Values 6 and 7 select no macro: a write changes nothing and a
+read returns 0. ``bist_addr[7:0]`` addresses the 256-word memories.
 
 ``bist_en`` passes two registers before it switches the macros' BIST enable. While either
-register is set, the pipeline is held in reset as after ``rst_n``, including
-``s_axis_tready`` and the discard of the first packet after it ends. The macros allow no
-access at the edge before, at and after the one at which they take a new BIST enable, so no
-memory is accessed in those three cycles. Counting the first edge that samples ``bist_en``
-high as edge 1, the first BIST access reaches a macro at edge 5, so the first request that
-takes effect is the one sampled at edge 4. ``rst_n`` alone does not end BIST, and
-``test_mode`` must be static while BIST requests are given.
+register is set, the pipeline is held in reset as after ``rst_n``, including the discard of
+the first packet after it ends. Counting edge 1 as the first edge that samples ``bist_en``
+high, the rules of Reset hold with edges 1 and 2 in place of edges 1 to 3. Words accepted at
+edges 1 and 2 are discarded, and ``s_axis_tready`` and ``m_axis_tvalid`` are low after edge
+2. After the first edge that samples ``bist_en`` low, ``s_axis_tready`` rises at the third
+edge. ``bist_en`` may be high for as little as one cycle.
+
+The macros allow no access at the edge before, at and after the one at which they take a
+new BIST enable, so no memory is accessed in those three cycles. With edges counted as
+above, the first BIST access reaches a macro at edge 5, so the first request that takes
+effect is the one sampled at edge 4. ``rst_n`` alone does not end BIST, and a pulse on
+``rst_n`` during BIST changes neither the requests nor ``bist_dout``. ``test_mode`` must be
+static while BIST requests are given.
 
 A BIST request (``bist_men``, ``bist_wen``, ``bist_ren``, address, data and mask) is sampled
 at a rising edge and reaches the macro at the next one. Counting the edge that samples a
 read request as edge 0, the data of the macro that ``bist_sel`` selected with the request is
-on ``bist_dout`` after edge 3, and stays there until the next read data arrives. Read data does not depend on ``m_axis_tready``. Requests are
-accepted on every cycle.
+on ``bist_dout`` after edge 3, and stays there until the next read data arrives. Read data
+does not depend on ``m_axis_tready``. Requests are accepted on every cycle. A request with
+both ``bist_wen`` and ``bist_ren`` writes the word and returns it as written.
+``bist_dout`` is undefined while ``bist_en`` is low.
 
 After BIST the reference pattern must be loaded again before the next frame. The difference
 and dot-map memories need no loading.

@@ -89,9 +89,9 @@ extractor judges column 639 at once, in a slot without input, and records that i
 The next row's first slot then takes its pixel and holds it aside without judging. The marks
 of that slot complete the newest row in the ring, so the back can finish its own row without
 further input. This matters for register reads: a read response waits for the end of a row
-of depth words, and a second read waits at the input until the first response has left, so
-without the early judgement two reads between rows of a frame would stop the stream. In the
-gapless case the first pixel is always waiting and nothing changes.
+of depth words, and a second read is executed only once the first response has entered the
+output buffer, so without the early judgement two reads between rows of a frame would stop
+the stream. In the gapless case the first pixel is always waiting and nothing changes.
 
 The difference memory (``u_dot.u_diff_mem``, 256x64) keeps rows ``y - 2`` and ``y - 1``. A
 word holds three columns of both rows, 10 bits each, so a row takes 214 words. Word ``w`` is
@@ -444,8 +444,10 @@ the macros' ``A_BIST_EN``. While either stage is set the pipeline is held in res
 macro takes ``A_BIST_EN`` at a clock edge and allows no access at the edge before, at and
 after the one that takes a new value. Two more stages follow the second, and every ``A_MEN``
 and ``A_BIST_MEN`` is held at 0 while any two neighbouring stages differ. The stages have no
-reset, so a reset alone never moves the macros in or out of BIST mode. In
-test mode ``A_BIST_EN`` and every memory enable are held at 0.
+reset, so a reset alone never moves the macros in or out of BIST mode. The reset clears the
+request and read-return registers, and opens the request and ``bist_dout`` clock gates, only
+while the second stage is clear, so a pulse on ``rst_n`` in BIST loses no request and leaves
+``bist_dout`` alone. In test mode ``A_BIST_EN`` and every memory enable are held at 0.
 
 Every macro has a full 64-bit read-data register without reset. While BIST is active these
 registers load on every cycle, whatever the stall, and ``bist_dout`` is the selected
