@@ -32,6 +32,7 @@
       "+test=packets",
       "+test=reset",
       "+test=bist",
+      "+test=bist_reset",
       "+test=directed",
       "+test=settings",
       "+test=short_frames",

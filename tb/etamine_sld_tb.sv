@@ -442,23 +442,39 @@ module etamine_sld_tb;
   end
 
   // BIST READ CHECK
-  logic [64:0] bist_pipe [4];   // valid, data
+  logic [67:0] bist_pipe [4];   // valid, macro, data
   logic [63:0] bist_expect;
   logic [63:0] bist_last;
   bit          bist_checking;
+  bit          bist_tally;      // count wrong reads instead of failing
   int          bist_reads;
+  int          bist_mismatches;
+  int          bist_wrong_read;
+  logic [63:0] bist_wrong_dout;
+  logic [63:0] bist_wrong_expect;
 
   always @(posedge clk) begin : bist_check
-    if (bist_pipe[3][64]) begin
-      if (bist_dout != bist_pipe[3][63:0])
-        fail($sformatf("bist_dout %h, expected %h (macro %0d)", bist_dout, bist_pipe[3][63:0], bist_sel));
+    if (bist_pipe[3][67]) begin
+      if (bist_dout != bist_pipe[3][63:0]) begin
+        if (bist_tally) begin
+          if (bist_mismatches == 0) begin
+            bist_wrong_read <= bist_reads;
+            bist_wrong_dout <= bist_dout;
+            bist_wrong_expect <= bist_pipe[3][63:0];
+          end
+          bist_mismatches <= bist_mismatches + 1;
+        end else begin
+          fail($sformatf("bist_dout %h, expected %h (macro %0d)", bist_dout, bist_pipe[3][63:0],
+                         bist_pipe[3][66:64]));
+        end
+      end
       bist_last <= bist_pipe[3][63:0];
       bist_reads <= bist_reads + 1;
     end
     bist_pipe[3] <= bist_pipe[2];
     bist_pipe[2] <= bist_pipe[1];
     bist_pipe[1] <= bist_pipe[0];
-    bist_pipe[0] <= {bist_checking && bist_en && bist_men && bist_ren && !bist_wen, bist_expect};
+    bist_pipe[0] <= {bist_checking && bist_en && bist_men && bist_ren && !bist_wen, bist_sel, bist_expect};
   end
 
   // FILES
@@ -723,7 +739,8 @@ module etamine_sld_tb;
     end
   endtask
 
-  task automatic bist_run();
+  // Enters BIST mid-frame with the output stalled and the buffer full.
+  task automatic bist_enter();
     wait_mark(1);
     ready_mode = READY_LOW;
     cycles(200);
@@ -738,13 +755,27 @@ module etamine_sld_tb;
     reset_guard = 1'b1;
     quiet_allowed = 1'b1;
     cycles(8);
+  endtask
+
+  task automatic bist_leave();
+    cycles(8);
+    bist_en = 1'b0;
+    cycles(3);
+    reset_guard = 1'b0;
+    hold_exempt = 1'b0;
+    quiet_allowed = 1'b0;
+    ready_mode = READY_HIGH;
+  endtask
+
+  task automatic bist_run();
+    bist_enter();
     bist_checking = 1'b1;
     for (int macro = 0; macro < 6; macro++) bist_macro(macro);
     bist_checking = 1'b0;
     if (bist_reads != 6 * 264) fail($sformatf("%0d BIST reads checked", bist_reads));
 
     // rst_n low for 8 cycles, with a read request sampled at the third edge, where the units
-    // take their reset. The interface leaves the data of that read open, so it is not checked.
+    // take their reset. The data of reads through a reset is checked by the bist_reset run.
     rst_n = 1'b0;
     cycles(2);
     bist_access(1'b0, 0, bist_base(0, 0), 64'd1, '1);
@@ -761,13 +792,131 @@ module etamine_sld_tb;
     cycles(4);
     bist_checking = 1'b0;
     if (bist_reads != 6 * 266) fail($sformatf("%0d BIST reads checked after the reset", bist_reads));
-    cycles(8);
-    bist_en = 1'b0;
-    cycles(3);
-    reset_guard = 1'b0;
-    hold_exempt = 1'b0;
-    quiet_allowed = 1'b0;
-    ready_mode = READY_HIGH;
+    bist_leave();
+  endtask
+
+  // BIST RESET RUN
+  localparam int BURST = 30;
+  logic [63:0] burst_data [BURST];
+
+  function automatic logic [63:0] random_word();
+    logic [63:0] value;
+    test_random = xorshift(test_random);
+    value[63:32] = test_random;
+    test_random = xorshift(test_random);
+    value[31:0] = test_random;
+    return value;
+  endfunction
+
+  task automatic bist_noise();
+    bist_sel = 3'(random_below(8));
+    bist_men = 1'b0;
+    bist_wen = 1'(random_below(2));
+    bist_ren = 1'(random_below(2));
+    bist_addr = 10'(random_below(1024));
+    bist_din = random_word();
+    bist_bm = random_word();
+  endtask
+
+  // Word i of the burst is sampled at edge i - 1. With a reset, edge 1 is the first edge that
+  // samples rst_n low, and rst_n is low for edges 1 to 20.
+  task automatic bist_burst(input bit write, input int macro, input int address, input bit reset);
+    for (int index = 0; index < BURST; index++) begin
+      if (reset && index == 2) rst_n = 1'b0;
+      if (reset && index == 22) rst_n = 1'b1;
+      bist_access(write, macro, address + index, burst_data[index], '1);
+    end
+  endtask
+
+  // A wrong word is counted rather than failed, so that one burst gives one error line.
+  task automatic bist_read_burst(input int macro, input int address, input bit reset, input string what);
+    int reads_before;
+
+    reads_before = bist_reads;
+    bist_mismatches = 0;
+    bist_tally = 1'b1;
+    bist_checking = 1'b1;
+    bist_burst(1'b0, macro, address, reset);
+    bist_checking = 1'b0;
+    cycles(4);
+    bist_tally = 1'b0;
+
+    if (bist_reads - reads_before != BURST)
+      fail($sformatf("%0d of %0d BIST reads checked (%s)", bist_reads - reads_before, BURST, what));
+    if (bist_mismatches > 0)
+      fail($sformatf("%s, macro %0d: %0d of %0d words wrong, first word %0d (address %0d) is %h, expected %h",
+                     what, macro, bist_mismatches, BURST, bist_wrong_read - reads_before,
+                     address + bist_wrong_read - reads_before, bist_wrong_dout, bist_wrong_expect));
+  endtask
+
+  task automatic bist_write_case(input int macro, input int address);
+    for (int index = 0; index < BURST; index++) burst_data[index] = random_word();
+    bist_burst(1'b1, macro, address, 1'b0);
+
+    for (int index = 0; index < BURST; index++) burst_data[index] = random_word();
+    bist_burst(1'b1, macro, address, 1'b1);
+    bist_read_burst(macro, address, 1'b0, "writes through a reset");
+  endtask
+
+  task automatic bist_read_case(input int macro, input int address);
+    for (int index = 0; index < BURST; index++) burst_data[index] = random_word();
+    bist_burst(1'b1, macro, address, 1'b0);
+    bist_read_burst(macro, address, 1'b1, "reads through a reset");
+  endtask
+
+  // One read, then men low and the other pins at random while rst_n is low for 12 cycles. The
+  // reset starts at edge lead after the read, so lead 0 and 1 put the read at edge 1 and 0.
+  task automatic bist_hold_case(input int macro, input int address, input int lead);
+    logic [63:0] data;
+    int wrong_cycles;
+    int first_wrong;
+
+    data = random_word();
+    bist_access(1'b1, macro, address, data, '1);
+    bist_checking = 1'b1;
+    if (lead == 0) rst_n = 1'b0;
+    bist_access(1'b0, macro, address, data, '1);
+    bist_checking = 1'b0;
+
+    wrong_cycles = 0;
+    first_wrong = 0;
+    for (int step = 1; step <= lead + 32; step++) begin
+      if (step == lead) rst_n = 1'b0;
+      if (step == lead + 12) rst_n = 1'b1;
+      bist_noise();
+      @(negedge clk);
+      if (step >= 3 && bist_dout != data) begin
+        if (wrong_cycles == 0) first_wrong = step;
+        wrong_cycles++;
+      end
+    end
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+
+    if (wrong_cycles > 0)
+      fail($sformatf("bist_dout of macro %0d left the read data in %0d cycles without a read, first after edge %0d, rst_n low from edge %0d",
+                     macro, wrong_cycles, first_wrong, lead));
+  endtask
+
+  task automatic bist_reset_run();
+    bist_enter();
+
+    // writes through a reset
+    bist_write_case(2, 240);
+    bist_write_case(5, 200);
+
+    // bist_dout through a reset
+    bist_hold_case(1, 17, 6);
+    bist_hold_case(2, 900, 1);
+    bist_hold_case(3, 333, 0);
+    bist_hold_case(4, 64, 1);
+    bist_hold_case(5, 129, 0);
+    cycles(4);
+
+    // reads through a reset
+    bist_read_case(0, 500);
+    if (bist_reads != 3 * BURST + 5) fail($sformatf("%0d BIST reads checked", bist_reads));
+    bist_leave();
   endtask
 
   // MAIN
@@ -840,7 +989,12 @@ module etamine_sld_tb;
     bist_expect = '0;
     bist_last = '0;
     bist_checking = 1'b0;
+    bist_tally = 1'b0;
     bist_reads = 0;
+    bist_mismatches = 0;
+    bist_wrong_read = 0;
+    bist_wrong_dout = '0;
+    bist_wrong_expect = '0;
     for (int stage = 0; stage < 4; stage++) bist_pipe[stage] = '0;
     for (int index = 0; index < REQUESTS; index++) request_frames[index] = 0;
     for (int index = 0; index < LINES; index++) begin
@@ -850,7 +1004,11 @@ module etamine_sld_tb;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    case_name = test_name == "stall" ? "workload" : test_name;
+    case (test_name)
+      "stall": case_name = "workload";
+      "bist_reset": case_name = "bist";
+      default: case_name = test_name;
+    endcase
     driver_random = 32'h9E37_79B9 ^ seed;
     ready_random = 32'h85EB_CA6B ^ (seed * 32'd2654435761);
     test_random = 32'hC2B2_AE35 ^ (seed * 32'd40503);
@@ -884,6 +1042,7 @@ module etamine_sld_tb;
     case (test_name)
       "reset": reset_run();
       "bist": bist_run();
+      "bist_reset": bist_reset_run();
       default: ;
     endcase
     wait_for_end();
