@@ -20,6 +20,12 @@ project's own checks of the final layout. The changes from 1.1 are in the flow:
 - the design limit of 0.97 ns on data slews in the sign-off SDC of each mode, and the
   power goals (clock at most 10 mW, total at most 26 mW) in ``signoff/etamine_sld.toml``.
 
+Release 1.2 has one known defect. BIST requests given while ``rst_n`` is low, from the
+third or fourth edge of the reset to a few edges after it, do not reach the macros, and
+``bist_dout`` loads read data without a read while ``rst_n`` is low. The RTL of ``fe1ec3a`` mends it, and the
+bench's ``bist_reset`` run shows the difference (``runs/11_bist_reset.rst``). That RTL has no
+finished layout yet, so no release holds the mend.
+
 Release run
 ~~~~~~~~~~~
 

@@ -9,17 +9,26 @@ in IHP SG13G2 with six SRAM macros.
 
 ![Routed layout of release 1.2, run 26](runs/layout.png)
 
-Release 1.2 is commit `5222ead` (`doc/release.rst`), and the design is **signed off**.
-It keeps the frozen RTL and the outline of release 1.1 and changes the flow: a clock tree of
-the project's own (`doc/specification.rst`, clock tree), feed buffers at the SRAM leaf
-groups, the split of nets across the west column's pockets at their mouths, and the ECO's
-repeaters on the extracted routes. It holds data slews to the design limit of 0.97 ns,
-written into the sign-off SDC of each mode, and meets the power goals of
-`signoff/etamine_sld.toml`. `signoff/pending` is empty. Release 1.1 is commit `71d8f02` and
-stays buildable from it; its figures are below.
+Release 1.2 is commit `5222ead` (`doc/release.rst`), and it is **signed off**. It keeps the
+frozen RTL and the outline of release 1.1 and changes the flow: a clock tree of the
+project's own (`doc/specification.rst`, clock tree), feed buffers at the SRAM leaf groups,
+the split of nets across the west column's pockets at their mouths, and the ECO's repeaters
+on the extracted routes. It holds data slews to the design limit of 0.97 ns, written into
+the sign-off SDC of each mode, and meets the power goals of `signoff/etamine_sld.toml`.
+Release 1.1 is commit `71d8f02` and stays buildable from it; its figures are below.
 
-The RTL is frozen at commit `7911563`, with a die of 2,356.80 x 1,583.82 um (3.7327 mm2)
-from the 52% starting utilization (`doc/specification.rst`, RTL freeze).
+Release 1.2 loses BIST requests and reloads `bist_dout` without a read while `rst_n` is low
+in BIST. The RTL of `fe1ec3a` mends this in `rtl/sld_bist.sv`, and the bench's `bist_reset`
+run, which fails on release 1.2's RTL, passes on it (`runs/11_bist_reset.rst`). **The
+current RTL has no finished layout and is not signed off.** Its flow (run 28, from an empty
+`build/`) met setup on route estimates and routed clean, but the first ECO round's detailed
+route had not converged after 2.5 hours, at the mouth of the west column's middle pocket,
+and was stopped. `signoff/pending` lists what stays open: the hand-off views and
+`runs/signoff.csv` are still release 1.2's, and no final layout of the current RTL exists.
+
+The RTL was frozen at commit `7911563`, with a die of 2,356.80 x 1,583.82 um (3.7327 mm2)
+from the 52% starting utilization (`doc/specification.rst`, RTL freeze). The BIST mend of
+`fe1ec3a` is its only change since, and keeps the outline.
 
 ## Release 1.2 against release 1.1
 
@@ -144,6 +153,12 @@ Known weaknesses:
   nets, up to five beside the eight buffers of a net; sign-off counts fanout without them,
   and the ECO does so since run 21.
 - The RTL assertions can fire from a random start before reset in RTL simulation.
+- The mouth of the west column's middle pocket, where its mouth buffers meet the read data
+  logic of `u_reference` and nets from the south pocket, has little routing margin. Run 26's
+  ECO rounds routed it in 10 to 21 minutes, but run 28's first ECO round, on the netlist of
+  the BIST mend, still had 79 violations after 2.5 hours of
+  detailed routing, and trials on a copy put most of the router's markers at that mouth
+  (`runs/11_bist_reset.rst`).
 
 ## Sign-off
 
@@ -222,7 +237,7 @@ and the `signoff` command.
 The test command is `bash .ci/run`, which runs the function checks (coverage included), the
 placement, the global route trial and the checks on the placed design, and ends with a
 `ci: N passed, N failed` line, and installs Icarus Verilog where it is missing. From a
-clean checkout of `783f888` with CI=true and an empty HOME it took 22 minutes on this
-machine with nothing else running and gave 8 passed, 0 failed; the commits after it change
-documents only. On `9cbb78d`, whose placement had the 400 um wire limit, `check-floorplan`
+clean checkout of `9c01ab6`, which holds the BIST mend and the `bist_reset` run, with CI=true
+and an empty HOME it took 25 minutes on seven cores beside a flow run and gave 8 passed, 0
+failed; the commits after it change documents and `signoff/pending` only. On `9cbb78d`, whose placement had the 400 um wire limit, `check-floorplan`
 failed (`runs/10_release_1_2.rst`).
