@@ -98,16 +98,60 @@ with a marker report after every iteration put 731 of the 2,136 markers of its t
 iteration in the 100 um square from (800, 600) to (900, 700) um. A second trial, which
 destroyed every signal wire and kept the guides, put 492 of the 645 markers of its fourth
 iteration in the square from (750, 600) to (850, 700) um, and its iterations were as slow.
-That is the mouth of
-the west column's middle pocket, where the pocket's mouth buffers meet the ``a22oi`` read
-data logic of ``u_reference`` and the nets from the south pocket that come round the
-column's east end. Round 1 placed only five cells there (362 cells against 357, with
+That is the south end of the middle pocket's mouth, at the corner of the map memory
+(``u_window.u_map_mem``, the column's macro between the south and middle pockets), where the
+pocket's mouth buffers stand among dense logic and the nets from the south pocket come round
+the map memory's east end. Round 1 placed only five cells there (362 cells against 357, with
 1,860 pins in 90 x 100 um), but its repair buffers in the south pocket (``wire14652`` to
 ``wire14657``) give new nets to the mouth buffers, and the incremental global route sent
-them through the mouth. Run 28's global route had already reported its densest overflow
-at this mouth before its repair cleared it. Run 26 had the same structure and routed its
-ECO rounds in 10 to 21 minutes, so the margin there is small and depends on the
-placement.
+them through the corridor. Run 28's global route had reported overflow there before its
+extra iterations cleared it. Run 26 had the same structure and routed its ECO rounds in 10
+to 21 minutes, so the margin there is small and depends on the placement.
 
-No figure of a final layout exists. The next run needs more room at the middle pocket's
-mouth before the ECO routes there, or an ECO that keeps its new nets out of it.
+Run 29: mouth buffers over twelve columns
+-----------------------------------------
+
+The mouth buffers of ``flow/pockets.tcl`` stand in six columns from 4 to 34 um east of the
+mouth, and run 28's placement held that strip at 74% utilization at the middle pocket
+(66% and 67% at the others) against about 50% just east of it. Run 29 is a trial on a
+copy of run 28's build, with the buffers spread over twelve columns (4 to 70 um) and no
+other change, from placement through the first ECO round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Run 29 (trial)
+     - Run 28
+   * - Utilization 0 to 35 um east of the middle pocket's mouth, placed
+     - 63%
+     - 74%
+   * - Setup after placement, slow
+     - +0.215 ns
+     - +0.453 ns
+   * - Setup after the tree stage, register skew
+     - +0.041 ns, 0.712 ns
+     - +0.094 ns, 0.712 ns
+   * - Global route overflow, setup on route estimates
+     - 0, +0.04 ns
+     - 0, +0.042 ns
+   * - ECO round 1 judgement on extraction
+     - setup -0.380 ns, hold -0.116 ns, 91 slew pins
+     - setup -0.458 ns, hold -0.150 ns, 95 slew pins
+   * - Round 1 detailed route, violations after iterations 0 to 6
+     - 15,054, 2,324, 1,835, 721, 605, 320, 296
+     - 15,541, 2,532, 2,136, 1,061, 788, 700, 697
+
+The route improved but stayed slow, its iterations again bound by one thread. The round's
+first detailed route reached 0 violations in 44 minutes (71 in run 28). The route after the
+antenna repair (56 nets, 78 in run 28) went 2,174, 401, 268, 179, 156, 145, 144, 143 in its
+first eight iterations (run 28: 3,700, 574, 412, 242, 202, 198, 198, 136), and the trial was
+stopped there, 1 hour 34 minutes after it started. A replay with a marker report after each
+iteration put 663 of the 721 markers of the fourth iteration east of the map memory
+(``u_window.u_map_mem``, the column's macro between the south and middle pockets), at x 790
+to 850 um and y 440 to 700 um, and run 28's trials put 540 of 645 there. The crowding is in
+that corridor, which carries the nets that go round the map memory's east end between the
+two pockets, more than at the buffers. The spread is not part of the flow. The next run
+needs fewer cells in that corridor, so that its tracks are free for those nets, before the
+ECO routes there. No final layout of the current RTL exists.

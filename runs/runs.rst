@@ -4,11 +4,11 @@ Runs
 Every flow run that decided something, at the slow corner in func mode for setup and the
 fast corner for hold. From run 06 on the figures are sign-off's, on extracted parasitics,
 except where a run did not reach sign-off: runs 21 to 23 and 25 give the ECO's judgement on
-the extracted routed database of their last round, run 28 that of its first, and their area
-is that after global route; run 24 stopped at global route, and its overflow is the sum over
-the layers. Hold before the clock tree is with ideal clocks. Area is the design area of
-cells and macros. Runs 03a to 03f are the experiments of record 03 on the working tree;
-their settings ended in commit ``6ab1f7d``.
+the extracted routed database of their last round, runs 28 and 29 that of their first, and
+their area is that after global route; run 24 stopped at global route, and its overflow is
+the sum over the layers. Hold before the clock tree is with ideal clocks. Area is the design
+area of cells and macros. Runs 03a to 03f are the experiments of record 03 on the working
+tree; their settings ended in commit ``6ab1f7d``.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +249,15 @@ their settings ended in commit ``6ab1f7d``.
      - 0
      - not run
      - 2.170
+   * - 29
+     - ``3db8856``, mouth buffers over twelve columns
+     - trial from placement to the first ECO round; stopped there
+     - -0.380
+     - not reported
+     - -0.116
+     - 0
+     - not run
+     - 2.169
 
 Records:
 
@@ -266,5 +275,5 @@ Records:
 - ``10_release_1_2.rst``: runs 20 to 27, the ECO's fanout count, the extracted slews and
   their detours round the west column, the wire limit, the region over the pin bands, the
   bay mouths, the pockets split at their mouths and the ECO's route repeaters
-- ``11_bist_reset.rst``: the BIST reset mend, its bench run, and run 28, whose first ECO round
-  did not converge at the middle pocket's mouth
+- ``11_bist_reset.rst``: the BIST reset mend, its bench run, run 28, whose first ECO round
+  did not converge in the corridor east of the map memory, and the trial run 29

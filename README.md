@@ -22,8 +22,8 @@ in BIST. The RTL of `fe1ec3a` mends this in `rtl/sld_bist.sv`, and the bench's `
 run, which fails on release 1.2's RTL, passes on it (`runs/11_bist_reset.rst`). **The
 current RTL has no finished layout and is not signed off.** Its flow (run 28, from an empty
 `build/`) met setup on route estimates and routed clean, but the first ECO round's detailed
-route had not converged after 2.5 hours, at the mouth of the west column's middle pocket,
-and was stopped. `signoff/pending` lists what stays open: the hand-off views and
+route had not converged after 2.5 hours, in the corridor east of the map memory, and was
+stopped. `signoff/pending` lists what stays open: the hand-off views and
 `runs/signoff.csv` are still release 1.2's, and no final layout of the current RTL exists.
 
 The RTL was frozen at commit `7911563`, with a die of 2,356.80 x 1,583.82 um (3.7327 mm2)
@@ -153,12 +153,13 @@ Known weaknesses:
   nets, up to five beside the eight buffers of a net; sign-off counts fanout without them,
   and the ECO does so since run 21.
 - The RTL assertions can fire from a random start before reset in RTL simulation.
-- The mouth of the west column's middle pocket, where its mouth buffers meet the read data
-  logic of `u_reference` and nets from the south pocket, has little routing margin. Run 26's
-  ECO rounds routed it in 10 to 21 minutes, but run 28's first ECO round, on the netlist of
-  the BIST mend, still had 79 violations after 2.5 hours of
-  detailed routing, and trials on a copy put most of the router's markers at that mouth
-  (`runs/11_bist_reset.rst`).
+- The corridor east of the map memory, between the west column's south and middle pockets
+  (x 790 to 850 um, y 440 to 700 um), has little routing margin, since it carries the nets
+  that go round the map memory between the pockets. Run 26's ECO rounds routed it in 10 to
+  21 minutes, but run 28's first ECO round, on the netlist of the BIST mend, still had 79
+  violations after 2.5 hours of detailed routing, and trials on copies put most of the
+  router's markers there. Spreading the mouth buffers did not cure it (run 29,
+  `runs/11_bist_reset.rst`).
 
 ## Sign-off
 
@@ -236,8 +237,9 @@ and the `signoff` command.
 
 The test command is `bash .ci/run`, which runs the function checks (coverage included), the
 placement, the global route trial and the checks on the placed design, and ends with a
-`ci: N passed, N failed` line, and installs Icarus Verilog where it is missing. From a
-clean checkout of `9c01ab6`, which holds the BIST mend and the `bist_reset` run, with CI=true
-and an empty HOME it took 25 minutes on seven cores beside a flow run and gave 8 passed, 0
-failed; the commits after it change documents and `signoff/pending` only. On `9cbb78d`, whose placement had the 400 um wire limit, `check-floorplan`
-failed (`runs/10_release_1_2.rst`).
+`ci: N passed, N failed` line, and installs Icarus Verilog where it is missing. From clean
+checkouts of `9c01ab6`, which holds the BIST mend and the `bist_reset` run, and of
+`3db8856`, with CI=true and an empty HOME, it took 25 minutes each on seven cores beside
+flow runs and gave 8 passed, 0 failed. The commits after `3db8856` change documents and
+`signoff/pending` only. On `9cbb78d`, whose placement had the 400 um wire limit,
+`check-floorplan` failed (`runs/10_release_1_2.rst`).
