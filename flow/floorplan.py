@@ -32,6 +32,8 @@ CLOCK_PIN_SPAN = 10.0      # clk at the west end of the south pin range
 CAPTURE_ROWS = 8           # rows along a reference macro's pins left open in its channel
 ACCESS_ROWS = 2            # rows along every macro's pin edge that no cell enters
 LEAF_ROWS = 6              # rows beyond them for the macro's leaf buffers and read registers
+MOUTH_WIDTH = 70.0         # cell-free strip of the corridor east of the map memory's end
+MOUTH_REACH = 70.0         # how far the strip reaches past the map memory's south and north edges
 
 # The reference macros sit in the north and south rows with their pins facing the
 # centre. The diff and map memories sit in the west column between them.
@@ -221,6 +223,14 @@ def main():
     ]
     soft_blockages = [[round(value, 3) for value in box] for box in soft_blockages]
 
+    # MOUTH CORRIDOR
+    # The nets of REF 2's channel, of the map memory's pins and of the middle pocket leave
+    # the west column round the map memory's east end. A hard placement blockage keeps
+    # the corridor east of that end free of cells, so that its tracks serve those nets.
+    mouth_blockages = [[round(value, 3) for value in [
+        west_end, map_memory["y"] - MOUTH_REACH, west_end + MOUTH_WIDTH,
+        map_memory["y"] + map_memory["height"] + MOUTH_REACH]]]
+
     # SRAM PIN INTERFACE
     # Every macro has its pins on one long edge. The first rows along it stay empty, so
     # that each pin has room for its access and for jogs to its driver. The rows beyond
@@ -251,6 +261,7 @@ def main():
         "macros": macros,
         "pins": pins,
         "soft_blockages": soft_blockages,
+        "mouth_blockages": mouth_blockages,
         "sram_bands": bands,
     }
     with open(args.output, "w") as output:

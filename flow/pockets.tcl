@@ -153,6 +153,21 @@ proc sld_count_pocket_nets {block} {
   return $count
 }
 
+# The x position from which a mouth buffer at height y may stand: the mouth, or the east
+# edge of a hard placement blockage that starts at the mouth and spans y (the corridor
+# east of the map memory's end, flow/floorplan.py).
+proc sld_mouth_start {block mouth y} {
+  set start $mouth
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$box xMin] <= $mouth && [$box xMax] > $start
+        && $y >= [$box yMin] && $y <= [$box yMax]} {
+      set start [$box xMax]
+    }
+  }
+  return $start
+}
+
 # Splits every net with pins in more than one pocket. The driver's pocket keeps its pins on
 # the net; a driver east of the mouth keeps the pocket with the most pins. Each other
 # pocket's pins move to a buffer east of that pocket's mouth, placed in the order of the
@@ -206,8 +221,9 @@ proc sld_split_pockets {block label} {
     set index 0
     foreach entry $entries {
       set pins [lindex $entry 1]
-      set x [expr {($mouth + (4.0 + 6.0 * ($index % 6)) * $dbu) / double($dbu)}]
       set y [expr {($lo + $margin + ($index + 0.5) * $step) / double($dbu)}]
+      set start [sld_mouth_start $block $mouth [expr {round($y * $dbu)}]]
+      set x [expr {($start + (4.0 + 6.0 * ($index % 6)) * $dbu) / double($dbu)}]
       set load_pins [lmap iterm $pins {
         sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       }]

@@ -48,6 +48,13 @@ foreach box [dict get $plan soft_blockages] {
   $blockage setSoft
 }
 
+# MOUTH CORRIDOR
+# A hard placement blockage east of the map memory's end, kept free for routing.
+foreach box [dict get $plan mouth_blockages] {
+  lassign [lmap value $box {expr {round($value * $dbu)}}] left bottom right top
+  odb::dbBlockage_create $block $left $bottom $right $top
+}
+
 # SRAM PIN ACCESS
 # Hard blockages keep every cell, the tree's and repair's too, out of the rows along
 # each macro's pin edge.
