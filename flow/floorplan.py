@@ -23,6 +23,7 @@ ASPECT = 1.5               # width over height
 KEEPOUT = 220.0            # square at the north-east corner of the core
 CHANNELS = {"north": 140.0, "south": 160.0}  # under REF 0 and over REF 2
 COLUMN_GAP = 150.0         # routing corridor between the west and middle macro columns
+FROZEN_CORE = (2336.64, 1561.14)  # core width and height fixed at RTL freeze (7911563), um
 MARGIN_X = 10.08           # core to die, whole sites and 0.48 um tracks
 MARGIN_Y = 11.34           # core to die, whole rows and 0.42 um tracks
 SITE_WIDTH = 0.48
@@ -85,7 +86,7 @@ def snap(value, grid, direction):
     return round(steps * grid, 3)
 
 
-def derive(counts, sizes, classes):
+def derive(counts, sizes, classes, core_size=None):
     logic_area = 0.0
     buffer_area = 0.0
     macro_area = 0.0
@@ -108,6 +109,8 @@ def derive(counts, sizes, classes):
     core_area = (logic_area + macro_area) / UTILIZATION + KEEPOUT * KEEPOUT
     width = snap(math.sqrt(core_area * ASPECT), SITE_WIDTH, +1)
     height = snap(core_area / width, ROW_HEIGHT, +1)
+    if core_size is not None:
+        width, height = core_size
     return {
         "logic_cells": logic_cells,
         "buffer_cells": buffer_cells,
@@ -163,7 +166,10 @@ def main():
     if not counts or len(blocks) != 2:
         sys.exit(f"floorplan.py: expected the two SRAM masters in {args.netlist}, found {blocks}")
 
-    sizing = derive(counts, sizes, classes)
+    # OUTLINE
+    # The outline was fixed at RTL freeze. A netlist synthesized since is placed in it, and
+    # its own utilization is reported.
+    sizing = derive(counts, sizes, classes, FROZEN_CORE)
     die = [0.0, 0.0, round(sizing["core_width_um"] + 2 * MARGIN_X, 3),
            round(sizing["core_height_um"] + 2 * MARGIN_Y, 3)]
     core = [MARGIN_X, MARGIN_Y, round(MARGIN_X + sizing["core_width_um"], 3),
