@@ -24,6 +24,7 @@ flow_grt_inputs       := flow/config.mk flow/pre_groute.tcl
 flow_route_inputs     := flow/config.mk
 flow_eco_inputs       := flow/config.mk flow/eco_extract.tcl flow/eco.tcl flow/clock_leaves.tcl flow/sram_pin_report.tcl \
                          flow/pin_return.tcl flow/pockets.tcl flow/route_repeaters.tcl
+flow_trim_inputs      := flow/config.mk flow/eco_extract.tcl flow/eco_trim.tcl
 flow_final_inputs     := flow/config.mk
 
 # HASH STAMPS
@@ -58,7 +59,11 @@ $(flow_build)/eco.hash: $(flow_build)/route.done flow-always
 	$(call flow_stamp,$(flow_results)/5_route.odb $(flow_results)/5_route.sdc $(flow_eco_inputs),\
 	  rounds=$(flow_eco_rounds) $(flow_eco_goals))
 
-$(flow_build)/final.hash: $(flow_build)/eco.done flow-always
+# The ECO's database is fixed by the stamp of the ECO's inputs, which stands for it here.
+$(flow_build)/trim.hash: $(flow_build)/eco.done flow-always
+	$(call flow_stamp,$(flow_build)/eco.hash $(flow_trim_inputs))
+
+$(flow_build)/final.hash: $(flow_build)/trim.done flow-always
 	$(call flow_stamp,$(flow_final)/5_route.odb $(flow_final)/5_route.sdc $(flow_final_inputs))
 
 # STAGES
@@ -132,6 +137,25 @@ $(flow_build)/eco.done: $(flow_build)/eco.hash
 	cp $(flow_root)/$$source/5_route.odb $(flow_root)/$$source/5_route.sdc $(flow_final)/
 	touch $@
 
+# STRANDED DIODES
+# The ECO's last database is extracted once more, and the antenna diodes on nets over the
+# slew limit are removed and those nets routed again (flow/eco_trim.tcl). The result
+# replaces the ECO's copy in the variant final. It reads the last round's own database,
+# so that it can run again without reading its own output.
+$(flow_build)/trim.done: private flow_threads := 8
+$(flow_build)/trim.done: $(flow_build)/trim.hash
+	rm -rf $(flow_root)/trim
+	mkdir -p $(flow_root)/trim
+	last=$$(ls -d $(flow_root)/eco[0-9]* | sort -V | tail -n 1); last=$${last##*/}; \
+	test -s $(flow_root)/$$last/5_route.odb || { echo "ECO trim: no ECO database"; exit 1; }; \
+	$(flow_orfs) FLOW_VARIANT=$$last run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_trim_extract $(flow_eco_rcx) || exit 1; \
+	$(flow_orfs) FLOW_VARIANT=$$last run RUN_SCRIPT=$(CURDIR)/flow/eco_trim.tcl \
+	  RUN_LOG_NAME_STEM=5_eco_trim ECO_RESULTS_DIR=$(CURDIR)/$(flow_root)/trim || exit 1
+	test -s $(flow_root)/trim/5_route.odb || { echo "ECO trim wrote no database"; exit 1; }
+	cp $(flow_root)/trim/5_route.odb $(flow_root)/trim/5_route.sdc $(flow_final)/
+	touch $@
+
 # Metal fill, the final netlist, extraction and the GDS with the SRAMs' layouts merged.
 $(flow_build)/final.done: private flow_threads := 8
 $(flow_build)/final.done: $(flow_build)/final.hash
@@ -148,7 +172,7 @@ place: $(flow_build)/place.done
 cts: $(flow_build)/cts.done
 grt: $(flow_build)/grt.done
 route: $(flow_build)/route.done
-eco: $(flow_build)/eco.done
+eco: $(flow_build)/trim.done
 final: $(flow_build)/final.done
 
 # GLOBAL ROUTE TRIAL
