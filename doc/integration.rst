@@ -318,7 +318,10 @@ Pins
 ----
 
 The block has 285 signal pins and two supplies. Pins on the south edge are on Metal2, pins on
-the west and east edges on Metal3, all placed by the flow within the ranges below.
+the west and east edges on Metal3, all placed by the flow within the ranges below. Their
+positions within a range come from each layout and change between releases (release 1.3
+moves 244 of release 1.2's signal pins, by up to 408 um), so the chip takes the abstract of
+the release that it integrates.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,61 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Etamine-SLD is the commit with the local tag ``v1.3``. It holds the RTL of
+``fe1ec3a``, which is the frozen RTL of ``7911563`` with the BIST mend in
+``rtl/sld_bist.sv``, the outline of RTL freeze, the flow of ``d2958fa`` and the hand-off
+views of run 32 under ``views/``. It is signed off: the sign-off command passes and so do the
+project's own checks of the final layout. The changes from 1.2 are:
+
+- the BIST mend: requests given while ``rst_n`` is low in BIST reach the macros, and
+  ``bist_dout`` holds its read data through the reset (``runs/11_bist_reset.rst``), with the
+  bench's ``bist_reset`` run;
+- a hard placement blockage over the corridor east of the map memory's end, and the pocket
+  mouth buffers beside it placed east of it (``flow/floorplan.py``, ``flow/pockets.tcl``);
+- the outline held at its frozen size for any netlist (``flow/floorplan.py``);
+- a stage after the ECO that removes antenna diodes stranded on nets over the slew limit
+  and routes those nets again (``flow/eco_trim.tcl``).
+
+The layout is a new run of the whole flow from the synthesized netlist. No metal-only ECO
+or patch of release 1.2's layout was made for the mend, so none is kept.
+
+Release run
+~~~~~~~~~~~
+
+Run 32 built every stage but synthesis, which it reused by its input hash from run 28's
+empty-``build/`` start, on 8 threads (6 for the clock tree), from a checkout of ``5c01b79``
+whose flow files were moved to those of ``d2958fa`` between the ECO and the final stage (the
+trim stage is new, and the stamps reran no earlier stage). Its sign-off left open only the
+views (``rebuilt``) and ``runs/signoff.csv`` (``record``), which ``signoff/pending`` listed.
+With ``views/`` from ``make views-commit``, ``runs/signoff.csv`` from ``signoff run
+--record`` and ``signoff/pending`` emptied, the sign-off of the same build printed ``SIGNOFF
+PASS etamine_sld: 30 passed; not applicable: frozen, levels, faults, record``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - ``signoff run``
+     - ``SIGNOFF PASS``, 30 passed
+   * - Scan shift through the 8 chains of the final layout
+     - pass, 8 chains of 702 and 703 flops, 723 shift cycles
+   * - Four-state reset check of the final netlist
+     - pass
+   * - Floorplan and SRAM pin band check of the final layout
+     - pass, every SRAM input driven from within 60 um (worst 41.1 um), every output
+       registered within 60 um (worst 50.7 um)
+   * - ``signoff/pending``
+     - empty
+
+The figures of release 1.3 against those of 1.2 and 1.1 are in the README. The layout
+picture is ``runs/layout.png``; release 1.2's is ``runs/layout_1_2.png`` and release 1.1's
+``runs/layout_1_1.png``.
+
 Release 1.2
 -----------
 
@@ -20,11 +75,10 @@ project's own checks of the final layout. The changes from 1.1 are in the flow:
 - the design limit of 0.97 ns on data slews in the sign-off SDC of each mode, and the
   power goals (clock at most 10 mW, total at most 26 mW) in ``signoff/etamine_sld.toml``.
 
-Release 1.2 has one known defect. BIST requests given while ``rst_n`` is low, from the
+Release 1.2 has one known defect, mended in release 1.3. BIST requests given while ``rst_n`` is low, from the
 third or fourth edge of the reset to a few edges after it, do not reach the macros, and
 ``bist_dout`` loads read data without a read while ``rst_n`` is low. The RTL of ``fe1ec3a`` mends it, and the
-bench's ``bist_reset`` run shows the difference (``runs/11_bist_reset.rst``). That RTL has no
-finished layout yet, so no release holds the mend.
+bench's ``bist_reset`` run shows the difference (``runs/11_bist_reset.rst``).
 
 Release run
 ~~~~~~~~~~~
@@ -80,8 +134,8 @@ items that compare release 1.1's views, figures and open items. No ``make signof
        detailed routing and 94 from the ECO to the end of sign-off, on a machine shared
        with other runs
 
-The figures of release 1.2 against those of release 1.1 are in the README. The layout
-picture is ``runs/layout.png``; release 1.1's is ``runs/layout_1_1.png``.
+Release 1.2's figures stand beside release 1.3's in the README, and its layout picture is
+``runs/layout_1_2.png``.
 
 Release 1.1
 -----------
@@ -153,7 +207,7 @@ the final layout.
      - 40
 
 The views changed from 1.0 in their Liberty timing only (183, 178 and 196 entries at slow,
-typical and fast); the LEF abstract is the same. The README lists the targets with their limits, and
+typical and fast); the LEF abstract is the same. The README of that commit lists the targets with their limits, and
 the known weaknesses.
 
 Release 1.0
@@ -224,4 +278,4 @@ Figures
    * - Static IR drop
      - 0.37% (4.48 mV)
 
-The README lists the targets with their limits, and the known weaknesses.
+The README of that commit lists the targets with their limits, and the known weaknesses.

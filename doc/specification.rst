@@ -590,7 +590,9 @@ size the outline. ``flow/floorplan.py`` computes every figure below from the net
      - 51.9%
 
 These figures come from the synthesis of commit ``7911563``. The outline is fixed at RTL
-freeze.
+freeze, so ``flow/floorplan.py`` keeps this core for any later netlist and reports that
+netlist's own utilization in it. The netlist of the BIST mend (``fe1ec3a``) has 0.618 mm2 of
+logic in 41,308 cells and fills it to 51.7%.
 
 The reference macros lie along the north and south edges, REF 0 and 2 in the west column and
 REF 1 and 3 in the middle column. The north row is placed R0 and the south row MX, so every
@@ -624,6 +626,13 @@ heights of 146 and 166 um route with no overflow. Soft placement blockages cover
 except a strip of eight rows along the reference macro's pins, so that the placer keeps other
 logic out of the channels. The south channel is higher because the map memory's and REF 2's
 buses share its opening.
+
+The nets of REF 2's channel, of the map memory's pins and of the middle pocket leave the west
+column round the map memory's east end, so the corridor there carries them all. A hard
+placement blockage keeps a strip of it free of cells: 70 um wide from the column's east
+edge, from 70 um below the map memory to 70 um above it (x 794.56 to 864.56 um, y 444.08 to
+702.86 um). The mouth buffers of the pockets (below) that stand beside the strip are placed
+east of it. ``runs/12_mouth_corridor.rst`` gives the reason and the runs.
 
 SRAM pin interface
 ~~~~~~~~~~~~~~~~~~

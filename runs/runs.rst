@@ -4,10 +4,11 @@ Runs
 Every flow run that decided something, at the slow corner in func mode for setup and the
 fast corner for hold. From run 06 on the figures are sign-off's, on extracted parasitics,
 except where a run did not reach sign-off: runs 21 to 23 and 25 give the ECO's judgement on
-the extracted routed database of their last round, runs 28 and 29 that of their first, and
-their area is that after global route; run 24 stopped at global route, and its overflow is
-the sum over the layers. Hold before the clock tree is with ideal clocks. Area is the design
-area of cells and macros. Runs 03a to 03f are the experiments of record 03 on the working
+the extracted routed database of their last round, runs 28, 29 and 31 that of their first
+and run 33 that of its second, and the area of those runs is that after global route where
+it is given. Run 24 stopped at global route, and its overflow is the sum over the layers.
+Hold before the clock tree is with ideal clocks. Area is the design area of cells and
+macros. Runs 03a to 03f are the experiments of record 03 on the working
 tree; their settings ended in commit ``6ab1f7d``.
 
 .. list-table::
@@ -258,6 +259,42 @@ tree; their settings ended in commit ``6ab1f7d``.
      - 0
      - not run
      - 2.169
+   * - 30
+     - ``9a6cea3``, 70 um corridor blockage, outline from the netlist
+     - sign-off; failed only in the drop check (feed points off the straps of the smaller outline)
+     - +0.104
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 2.178
+   * - 31
+     - ``9a6cea3`` with a 35 um corridor blockage, outline from the netlist
+     - trial to the first ECO round; stopped there
+     - -0.270
+     - not reported
+     - -0.086
+     - 0
+     - not run
+     - not reported
+   * - 32
+     - ``d2958fa``, 70 um corridor blockage, frozen outline, diode trim
+     - sign-off (release 1.3)
+     - +0.194
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 2.175
+   * - 33
+     - ``5c01b79`` with a 35 um corridor blockage
+     - trial to the second ECO round; stopped there
+     - -0.361
+     - not reported
+     - +0.043
+     - 0
+     - not run
+     - not reported
 
 Records:
 
@@ -277,3 +314,5 @@ Records:
   bay mouths, the pockets split at their mouths and the ECO's route repeaters
 - ``11_bist_reset.rst``: the BIST reset mend, its bench run, run 28, whose first ECO round
   did not converge in the corridor east of the map memory, and the trial run 29
+- ``12_mouth_corridor.rst``: the placement blockage in that corridor, runs 30 to 33, the
+  outline held at its frozen size, and release 1.3
