@@ -296,9 +296,9 @@ value in the model.
 The clock insertion grows more than most paths from an input pin, so the typical setup
 constraint falls at slow and rises at fast. Clock-to-output is up to 46 ps earlier in the
 fast model, which the chip's hold checks at the block's outputs now include. Sign-off was not
-run on these models. Since release 1.2, ``views/`` holds the models of run 26, whose slow
-and fast models come from the scaled copies; the table above was measured on run 13 and
-was not repeated on run 26.
+run on these models. ``views/`` holds the models of run 32 (release 1.3), whose slow and
+fast models come from the scaled copies; the table above was measured on run 13 and was not
+repeated on later runs.
 
 Constraints
 ~~~~~~~~~~~
@@ -352,8 +352,8 @@ Clock and reset
 ``clk`` is the only clock, 103 MHz (9.71 ns) in functional operation. In test mode the chip
 muxes its 25 MHz (40 ns) scan clock onto the same pin. Sign-off times both with 0.3 ns of
 setup and 0.05 ns of hold uncertainty. The tree starts at the pin, and its insertion delay
-is in the timing models (a mean of 2.90 ns at the slow corner on sign-off's parasitics,
-run 26).
+is in the timing models (a mean of 2.93 ns at the slow corner in sign-off's port skew check,
+run 32).
 
 ``rst_n`` is asynchronous, active low, and enters a two-flop synchronizer. It must be held low
 for at least eight cycles of ``clk``. Four cover the synchronizer, the units' reset copies and
@@ -455,16 +455,17 @@ IR drop
 -------
 
 With the chip's feed points at both ends of every TopMetal1 strap, the block's static drop on
-the sustained workload is 0.21% (2.56 mV) per rail (run 26). The chip's own grid adds to it.
+the sustained workload is 0.20% (2.41 mV) on VDD and 0.23% (2.71 mV) on VSS (run 32). The
+chip's own grid adds to it.
 
 Known weaknesses
 ----------------
 
-- The clock tree is deep (insertion of 2.26 to 3.34 ns at the slow corner on the flow's own
-  extraction, run 26), and the clock takes 8.1 of the block's 22.4 mW on the sustained
+- The clock tree is deep (insertion of 2.35 to 3.18 ns at the slow corner on the flow's own
+  extraction, run 32), and the clock takes 8.5 of the block's 22.7 mW on the sustained
   workload.
 - The strict reading of the antenna rule in which only a diode joined at or below a layer
   protects a gate is not checked. In run 08 it found 84 markers at 18 SRAM input gates. Each
   of those inputs has been driven through a nearby leaf buffer with a diode since run 10.
-- Hold closes with 30 ps at sign-off (setup with 69 ps, run 26), so a chip-level
+- Hold closes with 45 ps at sign-off (setup with 194 ps, run 32), so a chip-level
   extraction that differs from the block's own can use up the margin at the block's ports.

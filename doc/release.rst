@@ -4,7 +4,7 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 of Etamine-SLD is the commit with the local tag ``v1.3``. It holds the RTL of
+Release 1.3 of Etamine-SLD is commit ``50b3665`` (local tag ``v1.3``). It holds the RTL of
 ``fe1ec3a``, which is the frozen RTL of ``7911563`` with the BIST mend in
 ``rtl/sld_bist.sv``, the outline of RTL freeze, the flow of ``d2958fa`` and the hand-off
 views of run 32 under ``views/``. It is signed off: the sign-off command passes and so do the
@@ -51,6 +51,16 @@ PASS etamine_sld: 30 passed; not applicable: frozen, levels, faults, record``.
        registered within 60 um (worst 50.7 um)
    * - ``signoff/pending``
      - empty
+   * - Wall time of ``make signoff``
+     - 20.5 minutes on 8 threads, on run 32's stages; run 32 itself took 1 hour 47 minutes
+       from the floorplan to the end of its own checks
+
+``make signoff`` then ran from a clean checkout of ``50b3665``, which holds those views,
+figures and the empty list, on 8 threads, with ``build/`` holding run 32's stages. Their
+input hashes matched, so no flow stage ran again. The views were rebuilt, the sign-off
+command ran in full, and the project's own checks ran on the final layout. It printed
+``SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock, frozen, levels, faults``, and
+make returned success. No ``make signoff`` of ``50b3665`` from an empty ``build/`` has run.
 
 The figures of release 1.3 against those of 1.2 and 1.1 are in the README. The layout
 picture is ``runs/layout.png``; release 1.2's is ``runs/layout_1_2.png`` and release 1.1's

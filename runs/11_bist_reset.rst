@@ -155,3 +155,5 @@ that corridor, which carries the nets that go round the map memory's east end be
 two pockets, more than at the buffers. The spread is not part of the flow. The next run
 needs fewer cells in that corridor, so that its tracks are free for those nets, before the
 ECO routes there. No final layout of the current RTL exists.
+
+The layout of this RTL is run 32, release 1.3 (``runs/12_mouth_corridor.rst``).

@@ -9,16 +9,16 @@ in IHP SG13G2 with six SRAM macros.
 
 ![Routed layout of release 1.3, run 32](runs/layout.png)
 
-Release 1.3 is the commit tagged `v1.3` (`doc/release.rst`), and it is **signed off**. It holds the
-BIST mend of `fe1ec3a` in `rtl/sld_bist.sv`: BIST requests and `bist_dout` now work through
-a pulse on `rst_n` while BIST is active, and the bench's `bist_reset` run, which fails on
-release 1.2's RTL, passes on it (`runs/11_bist_reset.rst`). Its layout is a new run of the
-whole flow (run 32, `runs/12_mouth_corridor.rst`), with two floorplan changes and one in the ECO: a placement
-blockage keeps the corridor east of the map memory's end free of cells, and the outline
-stays at its frozen size whatever the netlist's own area. A stage after the ECO removes the
-antenna diodes that repeaters leave on nets over the slew limit. No metal-only ECO or patch was
-made for the mend, so none is kept. The views under `views/` and `runs/signoff.csv` are run
-32's.
+Release 1.3 is commit `50b3665` (local tag `v1.3`, `doc/release.rst`), and it is **signed
+off**. It holds the BIST mend of `fe1ec3a` in `rtl/sld_bist.sv`: BIST requests and
+`bist_dout` now work through a pulse on `rst_n` while BIST is active, and the bench's
+`bist_reset` run, which fails on release 1.2's RTL, passes on it (`runs/11_bist_reset.rst`).
+Its layout is a new run of the whole flow (run 32, `runs/12_mouth_corridor.rst`), with two
+floorplan changes and one in the ECO: a placement blockage keeps the corridor east of the
+map memory's end free of cells, and the outline stays at its frozen size whatever the
+netlist's own area. A stage after the ECO removes the antenna diodes that repeaters leave on
+nets over the slew limit. No metal-only ECO or patch was made for the mend, so none is kept.
+The views under `views/` and `runs/signoff.csv` are run 32's.
 
 Release 1.2 (`5222ead`) loses BIST requests and reloads `bist_dout` without a read while
 `rst_n` is low in BIST, and release 1.3 replaces it. Release 1.1 is commit `71d8f02` and
@@ -169,10 +169,12 @@ stages run on a fixed thread count. Run 27 rebuilt release 1.2's final database 
 same SHA-1 from an empty `build/`, but no `make signoff` of release 1.3 from an empty
 `build/` has run.
 
-The sign-off of run 32's build, with the views, figures and open items of release 1.3,
-printed `SIGNOFF PASS etamine_sld: 30 passed; not applicable: frozen, levels, faults,
-record` in the working checkout, where `lock` passed; the scan shift, four-state reset and
-floorplan checks of run 32's final layout passed (`doc/release.rst`).
+A `make signoff` from a clean checkout of `50b3665`, with `build/` holding run 32's stages
+(reused by their input hashes, so no flow stage ran again), took 20.5 minutes on 8 threads
+and printed `SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock, frozen, levels,
+faults`; the scan shift, four-state reset and floorplan checks of the final layout passed,
+and make returned success. The `lock` check compares the locked limits only where their
+source sits beside the checkout, and passed in the working checkout (`doc/release.rst`).
 
 ## Layout of the repository
 
@@ -216,6 +218,7 @@ and the `signoff` command.
 
 The test command is `bash .ci/run`, which runs the function checks (coverage included), the
 placement, the global route trial and the checks on the placed design, and ends with a
-`ci: N passed, N failed` line, and installs Icarus Verilog where it is missing. From a clean checkout of `9a6cea3`, which holds the corridor blockage, with CI=true and an
-empty HOME, it took 20 minutes on seven cores beside a flow run and gave 8 passed, 0
-failed.
+`ci: N passed, N failed` line, and installs Icarus Verilog where it is missing. From clean
+checkouts of `9a6cea3` (the corridor blockage) and of `50b3665` (release 1.3), with CI=true
+and an empty HOME, it took 20 minutes each on seven cores beside flow runs and gave 8
+passed, 0 failed. The commits after `50b3665` change documents only.
