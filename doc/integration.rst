@@ -376,7 +376,7 @@ With ``bist_en`` high the six macros are reached through their own BIST ports, o
 by ``bist_sel``. The procedure is:
 
 1. Raise ``bist_en`` and hold it. The pipeline is held in reset, and the first request that
-   takes effect is the one sampled four edges after ``bist_en`` is first sampled high.
+   takes effect is the one sampled at the fourth edge that samples ``bist_en`` high.
 2. Give requests on ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din`` and
    ``bist_bm``, one per cycle. Read data appears on ``bist_dout`` as given in
    ``doc/interface.rst``.

@@ -410,8 +410,8 @@ register is set, the pipeline is held in reset as after ``rst_n``, including the
 the first packet after it ends. Counting edge 1 as the first edge that samples ``bist_en``
 high, the rules of Reset hold with edges 1 and 2 in place of edges 1 to 3. Words accepted at
 edges 1 and 2 are discarded, and ``s_axis_tready`` and ``m_axis_tvalid`` are low after edge
-2. After the first edge that samples ``bist_en`` low, ``s_axis_tready`` rises at the third
-edge. ``bist_en`` may be high for as little as one cycle.
+2. Counting the first edge that samples ``bist_en`` low as edge 1, ``s_axis_tready`` rises at
+edge 3. ``bist_en`` may be high for as little as one cycle.
 
 The macros allow no access at the edge before, at and after the one at which they take a
 new BIST enable, so no memory is accessed in those three cycles. With edges counted as
