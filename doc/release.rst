@@ -60,7 +60,15 @@ figures and the empty list, on 8 threads, with ``build/`` holding run 32's stage
 input hashes matched, so no flow stage ran again. The views were rebuilt, the sign-off
 command ran in full, and the project's own checks ran on the final layout. It printed
 ``SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock, frozen, levels, faults``, and
-make returned success. No ``make signoff`` of ``50b3665`` from an empty ``build/`` has run.
+make returned success.
+
+Run 34 is ``make signoff`` from a clean checkout of ``812da57`` with an empty ``build/``, on 8
+threads. ``812da57`` differs from ``50b3665`` only in ``README.md``, ``doc/`` and ``runs/``.
+Every stage ran, in 1 hour 52 minutes. The synthesized netlist and the databases after
+placement, clock tree, detailed route and the final stage have the same MD5 as run 32's, and
+the GDS differs only in the dates of its headers. It printed ``SIGNOFF PASS etamine_sld: 30
+passed; not applicable: lock, frozen, levels, faults``, the project's own checks of the final
+layout passed, and make returned success.
 
 The figures of release 1.3 against those of 1.2 and 1.1 are in the README. The layout
 picture is ``runs/layout.png``; release 1.2's is ``runs/layout_1_2.png`` and release 1.1's

@@ -223,5 +223,22 @@ clean. The scan shift through the 8 chains, the four-state reset check and the f
 check of the final layout passed, every SRAM input driven from within 41.1 um and every
 output registered within 50.7 um. Run 32 is release 1.3 (``doc/release.rst``).
 
-Not checked: the margin in the corridor beyond these runs, and a ``make signoff`` of release
-1.3 from an empty ``build/``.
+Run 34 is ``make signoff`` from a clean checkout of ``812da57`` with an empty ``build/``, on
+8 threads (6 for the clock tree). ``812da57`` differs from ``50b3665`` in ``README.md``,
+``doc/`` and ``runs/`` alone, so its RTL, constraints and flow are release 1.3's. It took 1
+hour 52 minutes: synthesis under 1 minute, floorplan and placement 11, clock tree 1, global
+route 4.5, detailed route 13, the ECO 51, the diode trim 4.5, the final stage 4, then the
+views, the sign-off command and the own checks 22. The netlist after synthesis and the
+databases after placement, clock tree, detailed route and the final stage have the same MD5
+as run 32's, and the GDS differs from run 32's only in the dates of its library and
+structure headers (1 ``BGNLIB`` and 266 ``BGNSTR`` records, same length). It printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock, frozen, levels, faults
+
+with the figures of run 32 (setup +0.194 ns, hold +0.045 ns, 62,793 placed cells), and the
+scan shift, four-state reset and floorplan checks of the final layout passed; make returned
+success. The ``lock`` check does not apply in a checkout without the limits' source beside it.
+
+Not checked: the margin in the corridor beyond these runs.

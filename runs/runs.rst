@@ -295,6 +295,15 @@ tree; their settings ended in commit ``6ab1f7d``.
      - 0
      - not run
      - not reported
+   * - 34
+     - ``812da57`` (release 1.3's RTL, constraints and flow)
+     - ``make signoff`` from an empty build; final database equal to run 32's
+     - +0.194
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 2.175
 
 Records:
 
@@ -307,12 +316,12 @@ Records:
 - ``07_closure.rst``: the SRAM pin band, the scan output gates, the ECO judged on extraction,
   the attempts at the pin band's drift, the release runs of 1.0 and 1.1
 - ``09_clock_power.rst``: the clock tree trials for release 1.2, runs 14 to 19
-- ``layout.png``: run 26's final layout (release 1.2), and ``layout_1_1.png`` run 13's, both
-  drawn by ``flow/picture.py``
+- ``layout.png``: run 32's final layout (release 1.3), ``layout_1_2.png`` run 26's (release
+  1.2) and ``layout_1_1.png`` run 13's (release 1.1), all drawn by ``flow/picture.py``
 - ``10_release_1_2.rst``: runs 20 to 27, the ECO's fanout count, the extracted slews and
   their detours round the west column, the wire limit, the region over the pin bands, the
   bay mouths, the pockets split at their mouths and the ECO's route repeaters
 - ``11_bist_reset.rst``: the BIST reset mend, its bench run, run 28, whose first ECO round
   did not converge in the corridor east of the map memory, and the trial run 29
 - ``12_mouth_corridor.rst``: the placement blockage in that corridor, runs 30 to 33, the
-  outline held at its frozen size, and release 1.3
+  outline held at its frozen size, release 1.3, and run 34 from an empty build

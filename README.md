@@ -165,9 +165,11 @@ its input hash: floorplan and placement 10 minutes, clock tree 1, global route 4
 route 12, the ECO 49 in six rounds (14, 11, 4 for the return of the pin cells, 9, 5 and 5),
 the diode trim 4, the final stage with the GDS 4, then the views, the sign-off command
 (about 15 minutes, DRC and the RTL equivalence the longest parts) and the own checks. All
-stages run on a fixed thread count. Run 27 rebuilt release 1.2's final database with the
-same SHA-1 from an empty `build/`, but no `make signoff` of release 1.3 from an empty
-`build/` has run.
+stages run on a fixed thread count. Run 34, `make signoff` from a clean checkout of
+`812da57` (release 1.3's RTL, constraints and flow) with an empty `build/`, took 1 hour 52
+minutes, rebuilt run 32's netlists and databases with the same MD5 and its GDS but for the
+header dates, and printed `SIGNOFF PASS etamine_sld: 30 passed; not applicable: lock,
+frozen, levels, faults`, with the own checks passing (`runs/12_mouth_corridor.rst`).
 
 A `make signoff` from a clean checkout of `50b3665`, with `build/` holding run 32's stages
 (reused by their input hashes, so no flow stage ran again), took 20.5 minutes on 8 threads
